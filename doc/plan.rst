@@ -1,0 +1,489 @@
+Swamphen-TCB design plan
+========================
+
+Swamphen-TCB is the L1/E1 tracking-correlator bank of a survey and machine-control
+receiver. It tracks 480 channel slots of Galileo E1 and GPS L1C with twelve copies of
+one correlator tile (``tcb_tile``, a hardened partition) under a top level
+(``tcb_top``) that holds the sample buffer, the slot scheduler, the code memories, the
+accumulator store, the result stream and the APB register block. It is built on
+ASAP7 for a core clock of 1.125 GHz at SS, 0.63 V, 100 C.
+
+This document is the specification. The reference model in ``model/`` and both
+benches are written from it, and what is seen at the ports and registers is given in
+full in ``interface.rst``.
+
+Timing frame
+------------
+
+The core clock period is 1 / 1.125 GHz = 888.9 ps. Samples arrive at 81.84 Msps,
+four to a 32-bit beat, so a beat comes every 1125 / 20.46 = 54.98 core cycles.
+
+A chunk is 256 samples, or 64 beats. It lasts 256 / 81.84 Msps = 3.128 us, which is
+3,519.06 core cycles.
+
+A pass sends one buffered chunk through all twelve tiles, one beat a cycle. It takes
+68 cycles: 64 sample cycles and 4 cycles in which each tile swaps its context. A
+round is 40 passes, one for every slot of a tile, and takes 40 x 68 = 2,720 cycles,
+or 77.3% of the chunk period. In pass ``p`` tile ``t`` serves slot ``40t + p``. The
+remaining 799 cycles of each chunk period are idle, and the tiles' clocks are gated
+then.
+
+With the input saturated (a beat every cycle) the rounds follow each other without
+a gap, so a chunk is taken every 2,720 cycles, which is 68 cycles a slot. This is
+the figure ``slot_cycles`` of the saturated bench run.
+
+Samples
+-------
+
+A sample is a 4-bit in-phase value ``I`` and a 4-bit quadrature value ``Q``, both two's
+complement (-8 to 7). Byte ``k`` of a beat (bits ``8k+7:8k``) is sample ``k``, and
+sample 0 is the earliest. In each byte, bits 3:0 are ``I`` and bits 7:4 are ``Q``.
+Within a chunk the samples are numbered ``n = 0 .. 255``, so beat ``b`` holds samples
+``4b`` to ``4b+3``.
+
+Tile arithmetic
+---------------
+
+Every number below is an integer, and every operation is exact two's complement
+unless a truncation or a wrap is stated. The model follows these steps one sample at
+a time. The RTL handles four samples a cycle and must give the same bits.
+
+Carrier NCO
+~~~~~~~~~~~
+
+The carrier phase ``theta`` and the carrier rate ``rho`` are 32-bit values in units of
+2^-32 cycle. For sample ``n`` of a chunk::
+
+    theta_n = (theta_0 + n * rho) mod 2^32
+
+``theta_0`` is the phase in the slot's state word. After the pass the state word gets
+``theta_256``. ``rho`` is read as unsigned; a negative frequency is its two's
+complement, which gives the same result mod 2^32.
+
+The carrier table is indexed by ``i = theta_n[31:28]``. It holds 4-bit values that are
+7 cos and 7 sin of the centre of each sixteenth of a cycle, rounded:
+
+=====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+i      0   1   2   3   4   5   6   7   8   9   10  11  12  13  14  15
+=====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+C[i]   7   6   4   1   -1  -4  -6  -7  -7  -6  -4  -1  1   4   6   7
+S[i]   1   4   6   7   7   6   4   1   -1  -4  -6  -7  -7  -6  -4  -1
+=====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+Wipe-off
+~~~~~~~~
+
+The sample is multiplied by ``C - jS`` and truncated by one bit, with an arithmetic
+shift (rounding towards minus infinity)::
+
+    Iw_n = (I_n * C[i] + Q_n * S[i]) >>> 1
+    Qw_n = (Q_n * C[i] - I_n * S[i]) >>> 1
+
+The sums before the shift lie in -112 .. 112, so ``Iw`` and ``Qw`` lie in -56 .. 56 and
+fit 7 bits.
+
+Code NCO and subcarrier phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The code position is counted in twelfths of a chip, which is a half period of the
+BOC(6,1) subcarrier. The state holds a chip index ``c`` (14 bits, below the code
+length), a twelfth ``u`` (4 bits, 0 to 11) and a fraction ``f`` (32 bits, in units of
+2^-32 twelfth). The code rate ``r`` is 30 bits, in 2^-32 twelfths a sample, so at
+most a quarter of a twelfth passes per sample and at most one carry occurs per
+cycle of four samples. The nominal rate is 1.023 Mcps x 12 / 81.84 Msps = 0.15
+twelfth a sample (``r`` = 644,245,094).
+
+The code length ``N`` is 4,092 chips for E1 and 10,230 for L1C. From one sample to
+the next (step ``n``, for ``n = 0 .. 255``)::
+
+    carry   = (f_n + r) >= 2^32
+    f_n+1   = (f_n + r) mod 2^32
+    u_n+1   = u_n + carry, and if that is 12: u_n+1 = 0 and the chip index steps
+    c_n+1   = c_n + 1, and if that is N: c_n+1 = 0 (the code epoch)
+
+Sample ``n`` is correlated at chip ``c_n`` and twelfth ``u_n``. After the pass the state
+word gets ``c_256``, ``u_256`` and ``f_256``. The tile module that keeps ``u`` and forms the
+subcarrier signs is the subcarrier NCO.
+
+Epoch and blanking
+~~~~~~~~~~~~~~~~~~
+
+If step ``n`` wraps the chip index to 0, the epoch offset of the pass is
+``e = n + 1`` (1 to 256) and samples ``e`` to 255 are blanked: they add nothing to any
+sum of this pass. The pass's record carries the epoch flag and ``e``. If step 255
+wraps, ``e`` = 256 and no sample is blanked. At most one epoch can fall in a pass,
+because a pass covers at most 64 twelfths. The blanked samples belong to neither
+integration, which loses at most 255 of the 327,360 samples of an E1 epoch.
+
+Code windows
+~~~~~~~~~~~~
+
+For each pass the top sends the tile three 16-bit windows that start at chip
+``w0 = (c_0 - 4) mod N``:
+
+- the pilot window, ``P[j]`` = pilot code chip ``(w0 + j) mod N``, ``j = 0 .. 15``;
+- the data window, ``D[j]`` = data code chip ``(w0 + j) mod N``;
+- the TMBOC mask, ``M[j]`` = 1 for L1C where ``((w0 + j) mod N) mod 33`` is 0, 4, 6 or
+  29, and 0 for every bit with E1.
+
+Inside the tile a sample's place in the window is ``lambda_n`` in twelfths, with
+``lambda_0 = 48 + u_0`` and ``lambda_n+1 = lambda_n + carry_n``. Carries across the epoch
+count like any other, because the windows are taken modulo ``N``. Over the 255 steps
+that move a sample ``lambda`` grows by at most 64, so it stays within 48 .. 123.
+
+Taps and replicas
+~~~~~~~~~~~~~~~~~
+
+The tile has ``TAPS`` taps on the pilot code (8 in this build, a parameter from 6 to
+10). With ``h = floor(TAPS / 2)`` and a spacing ``s`` of 1 to 8 twelfths (the
+configuration field plus one), tap ``k`` is offset by::
+
+    delta_k = (k - h) * s        k = 0 .. TAPS-1
+
+Tap ``h`` is the prompt, taps below it are late and taps above it early. Its place
+``lambda_n + delta_k`` lies within 8 .. 155, inside the 192 twelfths of the window.
+
+For a place ``x`` in the window, ``q = floor(x / 12)`` is the window chip and
+``v = x mod 12`` the twelfth within it. The signs are:
+
+- code sign ``a = +1`` where the chip is 0 and ``-1`` where it is 1;
+- BOC(1,1) sign ``b1 = +1`` for ``v < 6`` and ``-1`` otherwise;
+- BOC(6,1) sign ``b6 = +1`` for even ``v`` and ``-1`` for odd ``v``.
+
+Each pilot tap has two replicas. With E1 both are used on every chip. With L1C the
+TMBOC mask selects one of them on each chip:
+
+============  =========================  ===========================
+Replica       E1                         L1C
+============  =========================  ===========================
+BOC(1,1)      ``a * b1``                 ``M[q] ? 0 : a * b1``
+BOC(6,1)      ``a * b6``                 ``M[q] ? a * b6 : 0``
+============  =========================  ===========================
+
+The data prompt pair uses the data window at offset 0 (place ``lambda_n``), with
+``a * b1`` and ``a * b6`` and no gating, for both signals.
+
+Correlators and chunk sums
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+There are ``2 x TAPS + 2`` complex correlators. Correlator ``x`` is pilot tap ``k``
+BOC(1,1) for ``x = 2k``, pilot tap ``k`` BOC(6,1) for ``x = 2k + 1``, data BOC(1,1) for
+``x = 2 TAPS`` and data BOC(6,1) for ``x = 2 TAPS + 1``. Each has an in-phase sum and a
+quadrature sum::
+
+    SI_x = sum over n < e of R_x,n * Iw_n
+    SQ_x = sum over n < e of R_x,n * Qw_n
+
+with ``e = 256`` when the pass has no epoch. Sum number ``m = 2x`` is ``SI_x`` and
+``m = 2x + 1`` is ``SQ_x``, so a pass gives ``4 TAPS + 4`` sums (36 for eight taps).
+The chunk sums are 16-bit. Their magnitude is at most 56 x 256 = 14,336, so they never
+wrap.
+
+Codes
+-----
+
+E1 codes
+~~~~~~~~
+
+The E1 code memory holds 24 code pairs in 768 rows of 256 bits, 256 rows to a macro.
+Pair ``n`` (0 to 23) takes rows ``32n`` to ``32n + 31``, so a pair lies in one macro.
+Chip ``i`` (0 to 4,091) of the E1-B code (data) is bit ``i mod 256`` of row
+``32n + floor(i / 256)``, and chip ``i`` of the E1-C code (pilot) is bit ``i mod 256``
+of row ``32n + 16 + floor(i / 256)``. Bits 252 to 255 of the last row of each code are
+not used. A window crosses at most two rows, the last and first of a code included,
+so each code window takes two reads.
+
+L1C codes
+~~~~~~~~~
+
+L1C codes are Weil codes with a 7-chip expansion, built from the Legendre sequence
+``L`` of length 10,223. The Legendre memory holds it in 256 rows of 64 bits at a stride
+of 40 bits: bit ``i`` of row ``R`` is ``L((40R + i) mod 10223)``. Any 24 consecutive
+bits therefore lie in one row, at offset ``j mod 40`` of row ``floor(j / 40)``.
+
+A code is given by its Weil index ``w`` (1 to 10,222) and its insertion point ``p``
+(0 to 10,223, the chip at which the expansion begins). With
+``W(j) = L(j) xor L((j + w) mod 10223)`` and the expansion ``X = 0, 1, 1, 0, 1, 0, 0``::
+
+    chip(t) = W(t)          for t < p
+    chip(t) = X[t - p]      for p <= t < p + 7
+    chip(t) = W(t - 7)      for t >= p + 7,           t = 0 .. 10229
+
+The ``W`` indices that a 16-chip window needs are consecutive modulo 10,223, also
+across the expansion and across the end of the code. The code fetch unit therefore
+reads one row at the first index ``j0`` and one at ``(j0 + w) mod 10223`` for each
+window, and two windows (pilot and data) cost four reads.
+
+``L(0) = 0`` and, for ``k`` from 1 to 10,222, ``L(k) = 1`` where ``k`` is a quadratic
+residue modulo 10,223. Software writes the sequence; the hardware only reads it.
+
+Contexts
+--------
+
+A slot's context is two 128-bit words at the same address in two macros: the state
+word, which the tile writes back after every pass, and the configuration word, which
+only software writes. Contexts 0 to 255 lie in macros 0 (state) and 1
+(configuration), contexts 256 to 479 in macros 2 and 3. Their fields are listed in
+``interface.rst``.
+
+Each slot also has an enable bit, a generation bit and a busy bit in flip-flops of the
+core domain, all cleared by the core reset:
+
+- The enable bit is set and cleared by software. Clearing it toggles the generation
+  bit.
+- A pass carries the generation bit that was current when its context was read. The
+  accumulator and the write-back drop a record whose generation is no longer
+  current, so a pass that was in flight at a disable changes nothing.
+- The busy bit is set when a slot's context is sent to a tile with its valid bit, and
+  cleared when that pass's record has been written back or dropped.
+
+A slot takes part in a pass when it is enabled and either its first-pass flag is 0 or
+the chunk is at or after its start chunk, that is ``(chunk - start) mod 2^16 < 2^15``
+with ``chunk`` the low 16 bits of the chunk number. Its context then goes to the tile
+with the valid bit set. Otherwise it goes with the valid bit clear, and the tile
+idles for that pass.
+
+The write-back stores the new phases (``theta_256``, ``f_256``, ``c_256``, ``u_256``),
+clears the first-pass flag and puts the low 16 bits of the pass's chunk number in the
+start-chunk field, so that software can see which chunk a slot took last.
+
+Top units
+---------
+
+=====================  ============================================================  ==================================
+Unit                   Function                                                      Macros
+=====================  ============================================================  ==================================
+``tcb_ingest``         sample stream input, two beats to a 64-bit row, ping-pong     1 x 64x64 register file
+``tcb_broadcast``      replays the ready half once a pass, register tree to tiles
+``tcb_scheduler``      rounds and passes, context read and write-back, chains        4 x 256x128
+``tcb_code_fetch``     pilot, data and mask windows for each context                 3 x 256x256, 1 x 256x64
+``tcb_accumulator``    20-bit saturating read-modify-write of 1,024-bit rows         8 x 256x256
+``tcb_result_stream``  64-bit result stream                                           
+``tcb_apb``            APB4 slave in the ``pclk`` domain, handshake to the core
+``tcb_regs``           control, status, slot bits, memory windows
+=====================  ============================================================  ==================================
+
+SRAMs, clock gates and synchronizers are instantiated only through the wrappers in
+``rtl/lib``.
+
+Sample buffer
+~~~~~~~~~~~~~
+
+The register file has 64 rows of 64 bits, in two halves of 32 rows. A row holds two
+beats, the earlier in bits 31:0. Writes fill one half while the other is replayed.
+When the write half holds a whole chunk and no round is running on the other half,
+the halves swap, the chunk number counts up and a round starts on the new read half.
+While the write half is full and the round has not ended, ``s_axis_tready`` is low. At
+the nominal rate it never is, because a round ends 799 cycles before the next chunk is
+complete.
+
+The chunk counter is 32 bits and starts at 0 after the core reset, so the first chunk
+received is chunk 0. The register ``CHUNK`` reads the number of the chunk that is
+being received.
+
+Broadcast
+~~~~~~~~~
+
+A row is read every second cycle and sent as two beats on ``bc_data``, with
+``bc_valid`` on every beat and ``bc_start`` on the first beat of a pass. The tree has
+the same number of registers to every tile, so all twelve tiles see a beat in the same
+cycle. From the buffer read to the wipe-off input of the farthest tile takes at most 6
+cycles; the RTL fixes the number (``BCAST_LATENCY``) and the scheduler counts with it.
+
+The per-row chain strobes ``bc_ctx_shift`` and ``bc_res_shift`` travel through the same
+tree.
+
+Passes and rounds
+~~~~~~~~~~~~~~~~~
+
+A pass in which no tile has an enabled slot is skipped, so with few slots a round is
+short. A pass's contexts are read only once none of its twelve slots is busy, so a
+slot's next pass always starts from its written-back state. With all 40 passes of a
+round in use the wait is never needed, because a slot's record is written back long
+before its next pass, one round later. With skipped passes and a backlog at the input
+the wait sets the pace, and ``s_axis_tready`` falls until the write-back has landed.
+
+Chains
+~~~~~~
+
+Contexts and records move along one chain per tile row, from west to east. Each tile
+holds one context stage and one record stage. The chains shift only on the row's
+strobes, so every tile of a row shifts in the same cycle, and the top paces the
+shifts to its memories. For pass ``p`` the scheduler shifts the four contexts of each
+row in during pass ``p - 1`` (farthest tile first), and each tile moves its context
+stage into its working registers at ``bc_start``.
+
+A tile loads its record into its record stage exactly 80 cycles after ``bc_start``
+(``TILE_RECORD_DELAY``), whatever happens to the next pass, so ``res_out`` shows it from
+the next cycle. That leaves 16 cycles after the last beat for the datapath. The top
+shifts each row's four records out before the next load. The first tile of a row takes
+zeros at ``res_in``, so a row that has been shifted four times holds only invalid
+records, and a tile whose context was invalid loads nothing.
+
+The chain stages sit behind their own clock gate, which the shift strobes and the
+record load open, so a tile with no enabled slot still passes its neighbours'
+contexts and records. The datapath sits behind a second gate, open from a
+``bc_start`` with a valid context until that pass's record load. Both gates are open
+during reset and scan shift.
+
+The context and record carried along the chains are listed below, lowest bits first.
+Both are internal to the bank.
+
+=======================  =====  ==========================================
+Context field            Bits   Meaning
+=======================  =====  ==========================================
+``valid``                1      the slot takes part in this pass
+``slot``                 9      slot number
+``generation``           1      generation at the context read
+``first``                1      first-pass flag from the state word
+``chunk``                16     low bits of the pass's chunk number
+``carrier_phase``        32     ``theta_0``
+``carrier_rate``         32     ``rho``
+``code_fraction``        32     ``f_0``
+``code_rate``            30     ``r``
+``chip``                 14     ``c_0``
+``twelfth``              4      ``u_0``
+``signal``               1      0 for E1, 1 for L1C
+``spacing``              3      ``s - 1``
+``pilot_window``         16     ``P``
+``data_window``          16     ``D``
+``mask_window``          16     ``M``
+=======================  =====  ==========================================
+
+The record has ``valid``, ``slot``, ``generation``, ``first`` and ``chunk`` copied from the
+context, then ``epoch`` (1), ``epoch_offset`` (9), ``carrier_phase`` (32),
+``code_fraction`` (32), ``chip`` (14), ``twelfth`` (4) after the pass, and the
+``4 TAPS + 4`` chunk sums of 16 bits, sum 0 lowest. With eight taps a context has 224
+bits and a record 696.
+
+State return
+~~~~~~~~~~~~
+
+The accumulator column is at the east edge and the context macros at the west, so the
+updated state returns over a pipelined 64-bit bus from the accumulator to the
+scheduler, two beats a record. It lands well within a round, and the busy bits make
+the scheduler wait where it would not.
+
+Accumulation and results
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The accumulator store has two banks of four 256x256 macros, each a 1,024-bit row per
+slot. Slots 0 to 239 (tiles 0 to 5) use bank 0 and slots 240 to 479 bank 1, at row
+``slot mod 240``. Sum ``m`` sits in bits ``20m + 19 : 20m``. Each bank takes at most one
+record every second cycle: a read, the add and a 1,024-bit write, with registers after
+the read and before the write.
+
+For each valid record whose generation is current:
+
+1. If the record has the first-pass flag, or the slot's row is not open, the row
+   starts afresh: each accumulator takes the sign-extended chunk sum, and the record
+   count is 1.
+2. Otherwise each accumulator adds the sign-extended chunk sum and saturates to
+   -2^19 .. 2^19 - 1, and the record count adds one (saturating at 65,535).
+3. If the row still holds an unsent result (it is pending), that result is dropped:
+   the ``OVERRUN`` counter counts it and the slot's next result carries the overrun
+   flag.
+4. If the record has the epoch flag, the row is finished: it becomes pending, is no
+   longer open, and keeps the epoch's chunk number and offset for the result header.
+   Otherwise the row is open.
+
+The open and pending bits are core flip-flops, cleared by the core reset, so rows left
+in the macros from before a reset start nothing.
+
+The result stream sends each pending row as one result of ``1 + ceil(20 (4 TAPS + 4) / 64)``
+beats (13 with eight taps), with the header first. The row stops being pending when the
+stream reads it. Results of different slots leave in any order. The result stream
+never holds up the samples: a stalled ``m_axis_tready`` only leads to overruns. With
+``m_axis_tready`` high, a chunk period carries about 270 results, far more epochs than
+one chunk can hold.
+
+APB handshake
+~~~~~~~~~~~~~
+
+``tcb_apb`` runs on ``pclk`` and passes each access to the core over a four-phase
+handshake: the APB side raises a request with the address and data held, the core side
+performs the access and raises an acknowledge with the read data held, the APB side
+completes the transfer and drops the request, and the core side then drops the
+acknowledge. The APB side starts a request only while the acknowledge is low and the
+core reports itself ready. The core is ready when it is out of reset and has seen the
+request low, so a request left high by a reset is never taken as a new one. A core
+reset cancels a waiting access with ``pslverr``. The rules for each reset are in
+``interface.rst``.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``presetn`` are asynchronous inputs. Each is synchronized in its own domain
+and then used as a synchronous reset, because no ASAP7 scan flip-flop has an
+asynchronous reset. The tiles get the core reset through one register stage per row.
+``rst_n`` is also synchronized into the ``pclk`` domain, where it marks the core as not
+ready.
+
+Clocks, modes and names
+-----------------------
+
+============  ============================================================
+Name          Value
+============  ============================================================
+Levels        ``tcb_tile``, ``tcb_top``
+Clocks        ``clk`` (888.9 ps in ``func``, 5 ns in ``shift``), ``pclk`` (5 ns)
+Modes         ``func``, ``shift`` (scan shift, both clocks at 200 MHz)
+Resets        ``rst_n`` (core), ``presetn`` (APB), both active low
+Uncertainty   setup 30 ps, hold 8 ps, in both modes
+Scan          ``scan_en``, ``scan_in``, ``scan_out``; one clock domain a chain
+============  ============================================================
+
+``pclk`` is asynchronous to ``clk``. Every crossing goes through a two-flop synchronizer
+or is data held stable under a synchronized handshake, and each is bounded in the SDC
+by ``set_max_delay`` of one ``clk`` period.
+
+Clock gates take ``scan_en`` on their test enable. The tile has four scan chains and the
+top eight: chains 0 to 3 run through the twelve tiles in order, chains 4 to 6 through
+the top's ``clk`` flip-flops and chain 7 through its ``pclk`` flip-flops.
+
+Clocking
+~~~~~~~~
+
+The core clock enters at the south-west corner from the PLL beside it. The top's tree
+runs from there to the centre of the tile array and then as a balanced tree to the
+twelve tile clock pins and the two macro columns. The insertion delay is at most
+595 ps to any flip-flop in any tile, and the skew at most 100 ps over all flip-flops of
+the bank. The tile's own tree is part of that latency. The ``clk`` port registers at
+the west and east edges are fed from one matched pair of branches and kept within
+25 ps of their mean at SS and FF.
+
+Floorplan
+---------
+
+The die is about 2:1, and the data run from west to east.
+
+=================================  ============================================================
+Region                             Contents
+=================================  ============================================================
+West column, about 120 um wide     ingest and sample buffer at the south-west beside the clock
+                                   entry, scheduler with the context macros, code fetch with the
+                                   code macros, APB block at the north-west
+Centre                             tiles in 3 rows of 4, about 62 um square at 58% utilization,
+                                   channels of at most 12 um, rows mirrored so that broadcast
+                                   and clock pins face the shared channel
+East column, about 170 um wide     accumulator store as two banks of four macros, add pipeline
+                                   between their pin edges, result stream at the east edge
+=================================  ============================================================
+
+That gives about 570 x 285 um; the outline is taken from the first placed run. Every
+fakeram has its pins on one edge (M4), so each macro faces a logic channel. Tiles route
+on M1 to M6. The top adds M7, which is the only signal layer over the tiles, so chain
+and broadcast wiring stays in the channels. M8 and M9 carry power.
+
+Power
+-----
+
+The static IR-drop limit of 3% per rail is shared out as 1% inside the tile and 2% at
+the top, because the drops add. For analysis the macros take 5 mW (256x256), 3 mW
+(256x128) and 1.5 mW (256x64 and 64x64).
+
+The standard-cell power targets compare three bench runs at 81.84 Msps: full load
+(480 slots), quarter load (10 slots a tile) and idle (samples running, no slot
+enabled). Idle must be at most 15% and quarter load at most 40% of full load. The two
+clock gates of each tile and the skipped passes serve these targets. At least 90% of
+all flip-flops sit behind clock gates, and SLVT cells are at most 32% of all cells.
