@@ -65,9 +65,12 @@ Port              Dir   Width            Function
 ``scan_out``      out   4
 ================  ====  ===============  ===============================================
 
-All tile inputs are registered inside the tile before use. A context stage takes
-``ctx_in`` in a cycle with ``bc_ctx_shift``, and a record stage takes ``res_in`` in a
-cycle with ``bc_res_shift``. At ``bc_start`` the tile starts a pass with its context
+All tile inputs are registered inside the tile before use. The strobes are
+registered too, so a context stage takes ``ctx_in`` at the end of the cycle after the one
+in which ``bc_ctx_shift`` is high, and a record stage takes ``res_in`` likewise after
+``bc_res_shift``. The source of a row holds ``ctx_in`` and ``res_in`` over both cycles,
+and strobes of one chain are at least two cycles apart. ``ctx_out`` and ``res_out`` of
+the tiles of a row change at the same clock edge, so the chain passes flop to flop. At ``bc_start`` the tile starts a pass with its context
 stage; if that context is valid it loads its record into the record stage 80 cycles later
 (``TILE_RECORD_DELAY``), and ``res_out`` shows it from the following cycle. A ``bc_start``
 must come at least 68 cycles after the previous one, and ``bc_res_shift`` never in the

@@ -111,7 +111,8 @@ Epoch and blanking
 If step ``n`` wraps the chip index to 0, the epoch offset of the pass is
 ``e = n + 1`` (1 to 256) and samples ``e`` to 255 are blanked: they add nothing to any
 sum of this pass. The pass's record carries the epoch flag and ``e``. If step 255
-wraps, ``e`` = 256 and no sample is blanked. At most one epoch can fall in a pass,
+wraps, ``e`` = 256 and no sample is blanked. A record without an epoch carries
+``e`` = 256 with the flag clear. At most one epoch can fall in a pass,
 because a pass covers at most 64 twelfths. The blanked samples belong to neither
 integration, which loses at most 255 of the 327,360 samples of an E1 epoch.
 
