@@ -1,0 +1,564 @@
+// Accumulator store: tile records into 20-bit saturating accumulators, one 1,024-bit row a slot.
+// A record taken from the end of a row chain is judged against the local generation copy,
+// returned to the scheduler as its state word, and for a current generation added into its
+// slot's row by a read, an add stage and a write, with registers after the read and before
+// the write. The result stream claims pending rows through the same bank ports, in cycles
+// that the record pipeline leaves free.
+module tcb_accumulator #(
+  parameter  int TAPS        = 8,
+  localparam int RECORD_BITS = tcb_top_pkg::record_bits(TAPS),
+  localparam int VECTOR_BITS = tcb_top_pkg::vector_bits(TAPS)
+) (
+  input  logic                                       clk,
+  input  logic                                       rst_n,
+  input  logic                                       scan_en,
+
+  input  logic [tcb_top_pkg::TILE_ROWS-1:0]          record_take,
+  input  logic [tcb_top_pkg::TILE_ROWS-1:0][RECORD_BITS-1:0] row_record,
+
+  input  logic                                       generation_update,
+  input  logic [3:0]                                 generation_word,
+  input  logic [31:0]                                generation_toggle,
+  output logic                                       generation_update_done,
+
+  output logic                                       return_valid,
+  output logic [8:0]                                 return_slot,
+  output logic                                       return_drop,
+  output logic                                       return_beat,
+  output logic [63:0]                                return_data,
+
+  input  logic                                       bus_request,
+  input  logic                                       bus_write,
+  output logic                                       bus_acknowledge,
+  output logic [31:0]                                bus_read_data,
+  output logic                                       bus_error,
+
+  output logic [tcb_top_pkg::SLOT_COUNT-1:0]         pending,
+  input  logic                                       claim_request,
+  input  logic [8:0]                                 claim_slot,
+  output logic                                       claim_grant,
+  output logic                                       result_load,
+  output logic [8:0]                                 result_slot,
+  output logic                                       result_overrun,
+  output logic [15:0]                                result_passes,
+  output logic [15:0]                                result_chunk,
+  output logic [8:0]                                 result_offset,
+  output logic [VECTOR_BITS-1:0]                     result_vector
+);
+
+  import tcb_top_pkg::*;
+
+  localparam int SUMS = sum_count(TAPS);
+  localparam int HEADER_BITS = 41;
+  localparam int KEPT_BITS = VECTOR_BITS + HEADER_BITS;
+  localparam logic [8:0] BANK_BOUNDARY = 9'(BANK_SLOTS);
+
+  // Record capture
+  logic                   take_any;
+  logic [RECORD_BITS-1:0] take_record;
+  logic                   record_clk;
+  logic [RECORD_BITS-1:0] record_q;
+  logic                   take_q;
+
+  assign take_any = |record_take;
+
+  always_comb begin
+    take_record = '0;
+    for (int r = 0; r < TILE_ROWS; r++) begin
+      if (record_take[r]) begin
+        take_record = take_record | row_record[r];
+      end
+    end
+  end
+
+  tcb_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (take_any),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record_q <= take_record;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_q <= 1'b0;
+    end else begin
+      take_q <= take_any & take_record[REC_VALID];
+    end
+  end
+
+  // Record fields
+  logic [8:0]            record_slot;
+  logic                  record_generation;
+  logic                  record_first;
+  logic [15:0]           record_chunk;
+  logic                  record_epoch;
+  logic [8:0]            record_offset;
+  logic [31:0]           record_phase;
+  logic [31:0]           record_fraction;
+  logic [13:0]           record_chip;
+  logic [3:0]            record_twelfth;
+  logic [SUMS-1:0][15:0] record_sums;
+
+  assign record_slot       = record_q[REC_SLOT +: 9];
+  assign record_generation = record_q[REC_GENERATION];
+  assign record_first      = record_q[REC_FIRST];
+  assign record_chunk      = record_q[REC_CHUNK +: 16];
+  assign record_epoch      = record_q[REC_EPOCH];
+  assign record_offset     = record_q[REC_EPOCH_OFFSET +: 9];
+  assign record_phase      = record_q[REC_CARRIER_PHASE +: 32];
+  assign record_fraction   = record_q[REC_CODE_FRACTION +: 32];
+  assign record_chip       = record_q[REC_CHIP +: 14];
+  assign record_twelfth    = record_q[REC_TWELFTH +: 4];
+  assign record_sums       = record_q[REC_SUMS +: SUM_BITS * SUMS];
+
+  // Slot flags and generation copy
+  logic [SLOT_COUNT-1:0]       generation_copy;
+  logic [SLOT_COUNT-1:0]       open_flag;
+  logic [SLOT_COUNT-1:0]       overrun_flag;
+
+  // Decide stage
+  logic       decide_current;
+  logic       decide_keep;
+  logic       decide_stale;
+  logic       decide_afresh;
+  logic       decide_drop;
+  logic       decide_bank;
+  logic [7:0] decide_row;
+
+  assign decide_current = generation_copy[record_slot] == record_generation;
+  assign decide_keep    = take_q & decide_current;
+  assign decide_stale   = take_q & ~decide_current;
+  assign decide_afresh  = record_first | ~open_flag[record_slot];
+  assign decide_drop    = decide_keep & pending[record_slot];
+  assign decide_bank    = record_slot >= BANK_BOUNDARY;
+  assign decide_row     = decide_bank ? 8'(record_slot - BANK_BOUNDARY) : record_slot[7:0];
+
+  // Read stage
+  logic       read_valid;
+  logic       read_needed;
+  logic       read_afresh;
+  logic       read_bank;
+  logic [7:0] read_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid  <= 1'b0;
+      read_needed <= 1'b0;
+    end else begin
+      read_valid  <= decide_keep;
+      read_needed <= decide_keep & ~decide_afresh;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_afresh <= decide_afresh;
+    read_bank   <= decide_bank;
+    read_row    <= decide_row;
+  end
+
+  // Record values held for the add stage, two cycles after the read
+  logic                  carry_clk;
+  logic [SUMS-1:0][15:0] carry_sums;
+  logic [15:0]           carry_chunk;
+  logic [8:0]            carry_offset;
+  logic                  carry_epoch;
+  logic                  carry_afresh;
+  logic                  carry_bank;
+  logic [7:0]            carry_row;
+  logic [8:0]            carry_slot;
+
+  tcb_clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
+    carry_sums   <= record_sums;
+    carry_chunk  <= record_chunk;
+    carry_offset <= record_offset;
+    carry_epoch  <= record_epoch;
+    carry_afresh <= read_afresh;
+    carry_bank   <= read_bank;
+    carry_row    <= read_row;
+    carry_slot   <= record_slot;
+  end
+
+  // Macro output and add stage valid bits
+  logic memory_valid;
+  logic add_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      memory_valid <= 1'b0;
+      add_valid    <= 1'b0;
+    end else begin
+      memory_valid <= read_valid;
+      add_valid    <= memory_valid;
+    end
+  end
+
+  // Add stage
+  logic                  row_read_clk;
+  logic [KEPT_BITS-1:0]  row_read_q;
+  logic [SUMS-1:0][19:0] add_sums;
+  logic [15:0]           add_passes;
+  logic [15:0]           stored_passes;
+
+  assign stored_passes = row_read_q[VECTOR_BITS +: 16];
+
+  always_comb begin
+    for (int m = 0; m < SUMS; m++) begin
+      logic signed [19:0] chunk_sum;
+      logic signed [20:0] total;
+      chunk_sum = 20'(signed'(carry_sums[m]));
+      total = 21'(signed'(row_read_q[20 * m +: 20])) + 21'(chunk_sum);
+      if (carry_afresh) begin
+        add_sums[m] = chunk_sum;
+      end else if (total[20] != total[19]) begin
+        add_sums[m] = total[20] ? 20'h80000 : 20'h7FFFF;
+      end else begin
+        add_sums[m] = total[19:0];
+      end
+    end
+  end
+
+  always_comb begin
+    if (carry_afresh) begin
+      add_passes = 16'd1;
+    end else if (stored_passes == 16'hFFFF) begin
+      add_passes = stored_passes;
+    end else begin
+      add_passes = stored_passes + 16'd1;
+    end
+  end
+
+  // Write stage
+  logic                 write_clk;
+  logic [KEPT_BITS-1:0] write_q;
+  logic                 write_valid;
+  logic                 write_epoch;
+  logic                 write_bank;
+  logic [7:0]           write_row;
+  logic [8:0]           write_slot;
+  logic                 write_fire;
+  logic [1:0]           bank_read;
+
+  tcb_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (add_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_q     <= {carry_offset, carry_chunk, add_passes, add_sums};
+    write_epoch <= carry_epoch;
+    write_bank  <= carry_bank;
+    write_row   <= carry_row;
+    write_slot  <= carry_slot;
+  end
+
+  // A write that meets a record read of its bank waits one cycle. Records three cycles
+  // apart are the only case, and the next write is at least two cycles later.
+  assign write_fire = write_valid & ~bank_read[write_bank];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= add_valid | (write_valid & ~write_fire);
+    end
+  end
+
+  // Bank ports
+  logic       claim_bank;
+  logic [7:0] claim_row;
+  logic       claim_conflict;
+  logic [1:0] bank_write;
+  logic [1:0] bank_claim;
+
+  assign claim_bank     = claim_slot >= BANK_BOUNDARY;
+  assign claim_row      = claim_bank ? 8'(claim_slot - BANK_BOUNDARY) : claim_slot[7:0];
+
+  // A record being judged, or one that has just dropped its row's result, holds the claim
+  // off, so a claimed result is never also counted as dropped.
+  logic       drop_q;
+  logic [8:0] drop_slot_q;
+
+  assign claim_conflict = (take_q & record_slot == claim_slot) | (drop_q & drop_slot_q == claim_slot);
+  assign claim_grant    = claim_request & ~claim_conflict & ~read_needed
+                        & ~(write_valid & write_bank == claim_bank);
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_read[b]  = read_needed & read_bank == 1'(b);
+      bank_write[b] = write_valid & write_bank == 1'(b) & ~bank_read[b];
+      bank_claim[b] = claim_grant & claim_bank == 1'(b);
+    end
+  end
+
+  // Macros: two banks of four 256x256, row bits 256k+255 : 256k in macro k
+  logic [ROW_BITS-1:0]          row_write_data;
+  logic [1:0][ROW_BITS-1:0]     bank_read_data;
+  logic [1:0][7:0]              bank_address;
+  logic [1:0]                   bank_enable;
+
+  always_comb begin
+    row_write_data = '0;
+    row_write_data[VECTOR_BITS-1:0] = write_q[VECTOR_BITS-1:0];
+    row_write_data[ROW_PASSES_FIELD +: 16] = write_q[VECTOR_BITS +: 16];
+    row_write_data[ROW_CHUNK_FIELD +: 16] = write_q[VECTOR_BITS + 16 +: 16];
+    row_write_data[ROW_OFFSET_FIELD +: 9] = write_q[VECTOR_BITS + 32 +: 9];
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_enable[b] = bank_read[b] | bank_write[b] | bank_claim[b];
+      if (bank_read[b]) begin
+        bank_address[b] = read_row;
+      end else if (bank_claim[b]) begin
+        bank_address[b] = claim_row;
+      end else begin
+        bank_address[b] = write_row;
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar k = 0; k < 4; k++) begin : g_macro
+      tcb_sram_256x256 u_sram (
+        .clk        (clk),
+        .enable     (bank_enable[b]),
+        .write      (bank_write[b]),
+        .address    (bank_address[b]),
+        .write_data (row_write_data[256 * k +: 256]),
+        .read_data  (bank_read_data[b][256 * k +: 256])
+      );
+    end
+  end
+
+  // Read register, shared by the record pipeline and the stream
+  logic             row_read_issued;
+  logic             row_read_bank;
+  logic             claim_issued;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [ROW_BITS-1:0] row_read_data;
+  // verilator lint_on UNUSEDSIGNAL
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_read_issued <= 1'b0;
+      claim_issued    <= 1'b0;
+      result_load     <= 1'b0;
+    end else begin
+      row_read_issued <= read_needed | claim_grant;
+      claim_issued    <= claim_grant;
+      result_load     <= claim_issued;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_read_bank <= bank_read[1] | bank_claim[1];
+  end
+
+  assign row_read_data = bank_read_data[row_read_bank];
+
+  tcb_clock_gate u_row_read_gate (
+    .clk         (clk),
+    .enable      (row_read_issued),
+    .test_enable (scan_en),
+    .gated_clk   (row_read_clk)
+  );
+
+  always_ff @(posedge row_read_clk) begin
+    row_read_q <= {row_read_data[ROW_OFFSET_FIELD +: 9],
+                   row_read_data[ROW_CHUNK_FIELD +: 16],
+                   row_read_data[ROW_PASSES_FIELD +: 16],
+                   row_read_data[VECTOR_BITS-1:0]};
+  end
+
+  // Result handed to the stream two cycles after the claim
+  always_ff @(posedge clk) begin
+    if (claim_grant) begin
+      result_slot    <= claim_slot;
+      result_overrun <= overrun_flag[claim_slot];
+    end
+  end
+
+  assign result_vector = row_read_q[VECTOR_BITS-1:0];
+  assign result_passes = row_read_q[VECTOR_BITS +: 16];
+  assign result_chunk  = row_read_q[VECTOR_BITS + 16 +: 16];
+  assign result_offset = row_read_q[VECTOR_BITS + 32 +: 9];
+
+  // Flag updates, gated by groups of 32 slots
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_q <= 1'b0;
+    end else begin
+      drop_q <= decide_drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_slot_q <= record_slot;
+  end
+
+  // Slot decoders, shared by the groups
+  logic [31:0] record_index;
+  logic [31:0] write_index;
+  logic [31:0] claim_index;
+
+  always_comb begin
+    record_index = '0;
+    write_index  = '0;
+    claim_index  = '0;
+    record_index[record_slot[4:0]] = 1'b1;
+    write_index[write_slot[4:0]]   = 1'b1;
+    claim_index[claim_slot[4:0]]   = 1'b1;
+  end
+
+  for (genvar g = 0; g < SLOT_WORDS; g++) begin : g_flags
+    logic        record_here;
+    logic        write_here;
+    logic        claim_here;
+    logic        flag_enable;
+    logic        flag_clk;
+    logic [31:0] drop_bits;
+    logic [31:0] claim_bits;
+    logic [31:0] write_bits;
+    logic [31:0] group_pending;
+    logic [31:0] group_open;
+    logic [31:0] group_overrun;
+    logic        generation_enable;
+    logic        generation_clk;
+    logic [31:0] group_generation;
+
+    assign record_here = record_slot[8:5] == 4'(g);
+    assign write_here  = write_slot[8:5] == 4'(g);
+    assign claim_here  = claim_slot[8:5] == 4'(g);
+    assign flag_enable = ~rst_n | (take_q & record_here) | (write_fire & write_here) | (claim_grant & claim_here);
+
+    tcb_clock_gate u_flag_gate (
+      .clk         (clk),
+      .enable      (flag_enable),
+      .test_enable (scan_en),
+      .gated_clk   (flag_clk)
+    );
+
+    assign drop_bits  = {32{decide_drop & record_here}} & record_index;
+    assign claim_bits = {32{claim_grant & claim_here}} & claim_index;
+    assign write_bits = {32{write_fire & write_here}} & write_index;
+
+    always_ff @(posedge flag_clk) begin
+      if (!rst_n) begin
+        group_pending <= '0;
+        group_open    <= '0;
+        group_overrun <= '0;
+      end else begin
+        group_pending <= (group_pending & ~drop_bits & ~claim_bits) | (write_bits & {32{write_epoch}});
+        group_open    <= (group_open & ~write_bits) | (write_bits & {32{~write_epoch}});
+        group_overrun <= (group_overrun & ~claim_bits) | drop_bits;
+      end
+    end
+
+    assign pending[32 * g +: 32]      = group_pending;
+    assign open_flag[32 * g +: 32]    = group_open;
+    assign overrun_flag[32 * g +: 32] = group_overrun;
+
+    assign generation_enable = ~rst_n | (generation_update & generation_word == 4'(g));
+
+    tcb_clock_gate u_generation_gate (
+      .clk         (clk),
+      .enable      (generation_enable),
+      .test_enable (scan_en),
+      .gated_clk   (generation_clk)
+    );
+
+    always_ff @(posedge generation_clk) begin
+      if (!rst_n) begin
+        group_generation <= '0;
+      end else begin
+        group_generation <= group_generation ^ generation_toggle;
+      end
+    end
+
+    assign generation_copy[32 * g +: 32] = group_generation;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      generation_update_done <= 1'b0;
+    end else begin
+      generation_update_done <= generation_update;
+    end
+  end
+
+  // State return: beat 0 from the decide stage, beat 1 of a kept record in the next cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_valid <= 1'b0;
+      return_drop  <= 1'b0;
+      return_beat  <= 1'b0;
+    end else begin
+      return_valid <= take_q | read_valid;
+      return_drop  <= decide_stale;
+      return_beat  <= ~take_q & read_valid;
+    end
+  end
+
+  logic [STATE_BITS-1:0] state_word;
+
+  always_comb begin
+    state_word = '0;
+    state_word[STATE_THETA +: 32]    = record_phase;
+    state_word[STATE_FRACTION +: 32] = record_fraction;
+    state_word[STATE_CHIP +: 14]     = record_chip;
+    state_word[STATE_TWELFTH +: 4]   = record_twelfth;
+    state_word[STATE_FIRST]          = 1'b0;
+    state_word[STATE_CHUNK +: 16]    = record_chunk;
+  end
+
+  always_ff @(posedge clk) begin
+    return_slot <= record_slot;
+    if (take_q) begin
+      return_data <= state_word[63:0];
+    end else begin
+      return_data <= state_word[127:64];
+    end
+  end
+
+  // OVERRUN counter
+  logic [15:0] overrun_count;
+  logic        bus_access;
+
+  assign bus_access = bus_request & ~bus_acknowledge;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overrun_count   <= '0;
+      bus_acknowledge <= 1'b0;
+    end else begin
+      bus_acknowledge <= bus_access;
+      if (bus_access & bus_write) begin
+        overrun_count <= {15'h0000, decide_drop};
+      end else if (decide_drop & overrun_count != 16'hFFFF) begin
+        overrun_count <= overrun_count + 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bus_access) begin
+      bus_read_data <= {16'h0000, overrun_count};
+    end
+  end
+
+  assign bus_error = 1'b0;
+
+endmodule

@@ -1,0 +1,188 @@
+// Result stream: pending accumulator rows out as results on a 64-bit AXI4-Stream.
+// A scanner looks at one group of 32 pending bits a cycle and offers the lowest pending slot
+// of the group as a claim. A granted claim reads the row into the prefetch buffer two cycles
+// later, and the output buffer takes it when the previous result has left, so results follow
+// each other without a gap while m_axis_tready is high.
+module tcb_result_stream #(
+  parameter  int TAPS        = 8,
+  localparam int VECTOR_BITS = tcb_top_pkg::vector_bits(TAPS)
+) (
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
+
+  input  logic [tcb_top_pkg::SLOT_COUNT-1:0] pending,
+  output logic                              claim_request,
+  output logic [8:0]                        claim_slot,
+  input  logic                              claim_grant,
+  input  logic                              result_load,
+  input  logic [8:0]                        result_slot,
+  input  logic                              result_overrun,
+  input  logic [15:0]                       result_passes,
+  input  logic [15:0]                       result_chunk,
+  input  logic [8:0]                        result_offset,
+  input  logic [VECTOR_BITS-1:0]            result_vector,
+
+  output logic [63:0]                       m_axis_tdata,
+  output logic                              m_axis_tvalid,
+  output logic                              m_axis_tlast,
+  input  logic                              m_axis_tready
+);
+
+  import tcb_top_pkg::*;
+
+  localparam int BEATS = result_beats(TAPS);
+  localparam int BUFFER_BITS = 64 + VECTOR_BITS;
+  localparam logic [3:0] LAST_GROUP = 4'(SLOT_WORDS - 1);
+  localparam logic [3:0] LAST_BEAT = 4'(BEATS - 1);
+
+  // Pending scan
+  logic [3:0]  group;
+  logic [31:0] group_pending;
+  logic [31:0] granted_bit;
+  logic [31:0] group_candidates;
+  logic [4:0]  lowest;
+  logic        candidate_valid;
+
+  assign group_pending = pending[32 * group +: 32];
+
+  always_comb begin
+    granted_bit = '0;
+    if (claim_grant & claim_slot[8:5] == group) begin
+      granted_bit[claim_slot[4:0]] = 1'b1;
+    end
+  end
+
+  assign group_candidates = group_pending & ~granted_bit;
+
+  always_comb begin
+    lowest = '0;
+    for (int i = 31; i >= 0; i--) begin
+      if (group_candidates[i]) begin
+        lowest = 5'(i);
+      end
+    end
+  end
+
+  // The candidate is renewed every cycle, so it is at most one cycle older than the
+  // pending bits; the accumulator refuses a claim for a row dropped in that cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group           <= '0;
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= |group_candidates;
+      if (~|group_candidates) begin
+        group <= (group == LAST_GROUP) ? 4'd0 : group + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|group_candidates) begin
+      claim_slot <= {group, lowest};
+    end
+  end
+
+  // Prefetch buffer
+  logic                   claim_pending;
+  logic                   prefetch_valid;
+  logic                   prefetch_clk;
+  logic [BUFFER_BITS-1:0] prefetch;
+  logic                   output_load;
+
+  assign claim_request = candidate_valid & ~claim_pending & ~prefetch_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim_pending  <= 1'b0;
+      prefetch_valid <= 1'b0;
+    end else begin
+      claim_pending  <= (claim_pending & ~result_load) | claim_grant;
+      prefetch_valid <= result_load | (prefetch_valid & ~output_load);
+    end
+  end
+
+  tcb_clock_gate u_prefetch_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (prefetch_clk)
+  );
+
+  always_ff @(posedge prefetch_clk) begin
+    prefetch <= {result_vector,
+                 result_passes,
+                 result_chunk,
+                 7'b0000000,
+                 result_offset,
+                 6'b000000,
+                 result_overrun,
+                 result_slot};
+  end
+
+  // Output buffer; its low 64 bits are the port register
+  logic                   output_valid;
+  logic                   output_last;
+  logic [3:0]             output_beat;
+  logic                   output_transfer;
+  logic                   output_shift;
+  logic                   output_enable;
+  logic                   output_clk;
+  logic [63:0]            output_port;
+  logic [VECTOR_BITS-1:0] output_rest;
+
+  assign output_transfer = output_valid & m_axis_tready;
+  assign output_shift    = output_transfer & ~output_last;
+  assign output_load     = prefetch_valid & (~output_valid | (output_transfer & output_last));
+  assign output_enable   = ~rst_n | output_shift | output_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_valid <= 1'b0;
+      output_last  <= 1'b0;
+      output_beat  <= '0;
+    end else if (output_load) begin
+      output_valid <= 1'b1;
+      output_last  <= BEATS == 1;
+      output_beat  <= '0;
+    end else if (output_shift) begin
+      output_last  <= output_beat + 4'd1 == LAST_BEAT;
+      output_beat  <= output_beat + 4'd1;
+    end else if (output_transfer) begin
+      output_valid <= 1'b0;
+      output_last  <= 1'b0;
+    end
+  end
+
+  tcb_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_enable),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  // The select of the data mux is free of m_axis_tready, which only opens the clock gate.
+  always_ff @(posedge output_clk) begin
+    if (prefetch_valid & (~output_valid | output_last)) begin
+      output_rest <= prefetch[BUFFER_BITS-1:64];
+    end else begin
+      output_rest <= output_rest >> 64;
+    end
+  end
+
+  always_ff @(posedge output_clk) begin
+    if (!rst_n) begin
+      output_port <= '0;
+    end else if (prefetch_valid & (~output_valid | output_last)) begin
+      output_port <= prefetch[63:0];
+    end else begin
+      output_port <= output_rest[63:0];
+    end
+  end
+
+  assign m_axis_tdata  = output_port;
+  assign m_axis_tvalid = output_valid;
+  assign m_axis_tlast  = output_last;
+
+endmodule
