@@ -73,8 +73,9 @@ and strobes of one chain are at least two cycles apart. ``ctx_out`` and ``res_ou
 the tiles of a row change at the same clock edge, so the chain passes flop to flop. At ``bc_start`` the tile starts a pass with its context
 stage; if that context is valid it loads its record into the record stage 80 cycles later
 (``TILE_RECORD_DELAY``), and ``res_out`` shows it from the following cycle. A ``bc_start``
-must come at least 68 cycles after the previous one, and ``bc_res_shift`` never in the
-cycle of a record load.
+must come at least 68 cycles after the previous one, and ``bc_res_shift`` is never high
+in cycle 79 after a ``bc_start``, because that shift would take effect at the edge of the
+record load. The 64 beats of a pass come in consecutive cycles.
 
 Register map
 ------------
