@@ -79,18 +79,11 @@ module tcb_scheduler (
   localparam int TAG_SHIFT = 12;
   localparam int TAG_WINDOW = 13;
 
-  // Context order: row k % 3, tile 3 - k / 3 within the row
-  function automatic logic [3:0] context_tile(input logic [3:0] k);
-    logic [3:0] row;
-    logic [3:0] place;
-    row = k % 4'd3;
-    place = 4'd3 - k / 4'd3;
-    return 4'(4 * row + place);
-  endfunction
-
-  function automatic logic [1:0] context_row(input logic [3:0] k);
-    return 2'(k % 4'd3);
-  endfunction
+  // Context order: row k mod 3, and within the row the farthest tile first
+  localparam logic [47:0] CONTEXT_TILE = {4'd8, 4'd4, 4'd0, 4'd9, 4'd5, 4'd1,
+                                        4'd10, 4'd6, 4'd2, 4'd11, 4'd7, 4'd3};
+  localparam logic [23:0] CONTEXT_ROW = {2'd2, 2'd1, 2'd0, 2'd2, 2'd1, 2'd0,
+                                       2'd2, 2'd1, 2'd0, 2'd2, 2'd1, 2'd0};
 
   // Slot bits
   logic [5:0]  prep_pass;
@@ -292,7 +285,7 @@ module tcb_scheduler (
   logic       clk_issue;
   logic [3:0] issue_tile;
 
-  assign issue_tile = context_tile(read_step[5:2]);
+  assign issue_tile = CONTEXT_TILE[4 * read_step[5:2] +: 4];
 
   tcb_clock_gate u_issue_gate (
     .clk         (clk),
@@ -306,7 +299,7 @@ module tcb_scheduler (
     issue_slot <= 9'd40 * {5'd0, issue_tile} + {3'd0, prep_pass};
     issue_enable <= column_enable[issue_tile];
     issue_generation <= column_generation[issue_tile];
-    issue_row <= context_row(read_step[5:2]);
+    issue_row <= CONTEXT_ROW[2 * read_step[5:2] +: 2];
   end
 
   // Stage tags
@@ -520,8 +513,11 @@ module tcb_scheduler (
       if (bus_address[14]) begin
         bus_kind <= KIND_CONTEXT;
         bus_group <= bus_address[13:10];
+      end else if (bus_address[7]) begin
+        bus_kind <= KIND_BUSY;
+        bus_group <= bus_address[5:2];
       end else begin
-        bus_kind <= bus_address[7] ? KIND_BUSY : KIND_ENABLE;
+        bus_kind <= KIND_ENABLE;
         bus_group <= bus_address[5:2];
       end
     end
