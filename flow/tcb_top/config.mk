@@ -1,0 +1,63 @@
+# Correlator bank top on ASAP7, with the tile as a hardened block
+export PLATFORM = asap7
+export DESIGN_NAME = tcb_top
+export DESIGN_NICKNAME = tcb_top
+export TCB_ROOT := $(CURDIR)
+
+# Sources and constraints
+# The tile enters as its abstract and timing views, so its RTL is not read here.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(TCB_ROOT)/rtl/top/tcb_top_pkg.sv \
+  $(filter-out %_pkg.sv,$(sort $(wildcard $(TCB_ROOT)/rtl/top/*.sv))) \
+  $(sort $(wildcard $(TCB_ROOT)/rtl/lib/*.sv))
+export SDC_FILE = $(TCB_ROOT)/constraints/tcb_top_func.sdc
+export TCB_SDC = $(SDC_FILE)
+
+# Macros and the tile
+MEMORY_NAMES = fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeregfile_64x64
+MEMORY_LIBS = $(foreach name,$(MEMORY_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+TILE_VIEWS = $(TCB_ROOT)/build/flow/tcb_tile/views
+export ADDITIONAL_LEFS = $(foreach name,$(MEMORY_NAMES),$(PLATFORM_DIR)/lef/$(name).lef) \
+  $(TILE_VIEWS)/tcb_tile.lef
+export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(TILE_VIEWS)/tcb_tile_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(TILE_VIEWS)/tcb_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(TILE_VIEWS)/tcb_tile_fast.lib
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Synthesis
+export SYNTH_SCRIPT = $(TCB_ROOT)/flow/common/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 888.9
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# Floorplan
+# West column 136 um, tile array 332.4 um, east column 179 um, with 12 um
+# between them; the height holds three tile rows with 20 um below and above.
+export DIE_AREA = 0 0 673.596 291.6
+export CORE_AREA = 1.08 1.08 672.516 290.52
+export FOOTPRINT_TCL = $(TCB_ROOT)/flow/tcb_top/pins.tcl
+export POST_FLOORPLAN_TCL = $(TCB_ROOT)/flow/common/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(TCB_ROOT)/flow/tcb_top/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export PDN_TCL = $(TCB_ROOT)/flow/tcb_top/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export SCAN_CHAINS = clk {4 5 6} pclk {7}
+export POST_GLOBAL_PLACE_TCL = $(TCB_ROOT)/flow/common/scan_stitch.tcl
+
+# Clock tree and repair
+export PRE_CTS_TCL = $(TCB_ROOT)/flow/common/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TCB_ROOT)/flow/common/cts_post.tcl
+export HOLD_SLACK_MARGIN = 15
