@@ -492,7 +492,15 @@ module tcb_code_fetch (
       default: bus_source = {192'd0, legendre_read_data};
     endcase
     bus_merged = bus_source;
-    bus_merged[32 * bus_word +: 32] = bus_write_data;
+
+    // Place the written word through fixed selects. Yosys turns a variable part-select
+    // write into a select at a negative offset, which Verilator evaluates wrongly in that
+    // netlist.
+    for (int w = 0; w < 8; w++) begin
+      if (bus_word == 3'(w)) begin
+        bus_merged[32 * w +: 32] = bus_write_data;
+      end
+    end
   end
 
   tcb_clock_gate u_bus_row_gate (

@@ -529,10 +529,16 @@ module tcb_scheduler (
   assign enable_write = (bus_state == BUS_DECIDE) & (bus_kind == KIND_ENABLE) & bus_writing;
   assign toggle_bits = group_enable & ~bus_write_data;
 
+  // Place the written word through fixed selects. Yosys turns a variable part-select write
+  // into a select at a negative offset, which Verilator evaluates wrongly in that netlist.
   always_comb begin
     bus_source = memory_read_data[bus_macro];
     bus_merged = bus_source;
-    bus_merged[32 * bus_word[1:0] +: 32] = bus_write_data;
+    for (int w = 0; w < 4; w++) begin
+      if (bus_word[1:0] == 2'(w)) begin
+        bus_merged[32 * w +: 32] = bus_write_data;
+      end
+    end
   end
 
   logic clk_bus_row;
