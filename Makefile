@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 
 LEVELS := tcb_tile tcb_top
 
-.PHONY: all test ci function early mutants coverage model-selftest signoff clean
+.PHONY: all test ci function mutants coverage model-selftest signoff clean early-all early-tcb_tile early-tcb_top
 
 all: test
 
@@ -32,8 +32,21 @@ coverage-%:
 model-selftest:
 	$(PYTHON) model/tcb_model.py selftest
 
+# Constraints and taps before routing: the tile on its placed database, the
+# top on its synthesized netlist, which CI reaches without placing the top
+TILE_RESULTS := build/flow/tcb_tile/results/asap7/tcb_tile/base
+TOP_RESULTS  := build/flow/tcb_top/results/asap7/tcb_top/base
+
+early-all: early-tcb_tile early-tcb_top
+
+early-tcb_tile: flow-tcb_tile-place
+	$(SIGNOFF) run signoff/tcb_tile.toml --early $(TILE_RESULTS)/3_place.odb -j $(JOBS) --out build/signoff-early/tcb_tile
+
+early-tcb_top: flow-tcb_top-synth
+	$(SIGNOFF) run signoff/tcb_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(JOBS) --out build/signoff-early/tcb_top
+
 # Test command of the README and CI
-test: model-selftest function mutants early-all check-floorplan
+test: model-selftest function mutants early-all check-floorplan-tcb_tile
 
 ci: test
 

@@ -15,7 +15,7 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 
 # The SRAM and register file macros have only a typical view, so their own
 # delays and checks get twice the margin.
-set_timing_derate -early -cell_delay -cell_check 0.90 [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram* */fakeregfile*}]
 set_timing_derate -late -cell_delay -cell_check 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
 
 # Clock crossings

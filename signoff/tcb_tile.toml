@@ -21,3 +21,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location in the flow"
+
+# Port budgets of the tile: its ports are registered inside, and 70% of the
+# period is left to the top and the neighbouring tiles.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.025, 0.6222]
+output_ns = [0.0, 0.6222]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.025, 3.5]
+output_ns = [0.0, 3.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3

@@ -26,7 +26,7 @@ to_ns = "window_end_ns"
 name = "tcb_tile"
 lef = "build/flow/tcb_tile/views/tcb_tile.lef"
 gds = "build/flow/tcb_tile/results/asap7/tcb_tile/base/6_final.gds"
-lib = { slow = "build/flow/tcb_tile/views/tcb_tile_slow.lib", fast = "build/flow/tcb_tile/views/tcb_tile_fast.lib" }
+lib = { slow = "build/flow/tcb_tile/views/tcb_tile_slow.lib", typical = "build/flow/tcb_tile/views/tcb_tile_typical.lib", fast = "build/flow/tcb_tile/views/tcb_tile_fast.lib" }
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -54,3 +54,42 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous resets, each taken through a two-flop synchronizer in its own domain"
+
+# Drivers and loads at every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+optional = true
+
+# Scan ports in functional mode carry no data; the budget follows the result stream's.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4445]
+output_ns = [0.0, 0.4445]
+
+# Scan shift at 200 MHz: the functional budgets, and half the period on the scan ports
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["paddr*", "psel", "penable", "pwrite", "pwdata*", "pstrb*", "pprot*", "prdata*", "pready", "pslverr"]
+modes = ["shift"]
+input_ns = [0.0, 2.25]
+output_ns = [0.0, 2.25]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]

@@ -5,6 +5,12 @@
 set ::clock_tree_built 1
 read_sdc $::env(TCB_SDC)
 unset_case_analysis [get_ports scan_en]
+
+# scan_en changes only in scan shift, whose clock is 5 ns, so in the flow its
+# paths get the shift period (five functional cycles) for setup and keep their
+# hold check. Sign-off times them in the shift mode.
+set_multicycle_path -setup 5 -from [get_ports scan_en]
+set_multicycle_path -hold 4 -from [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

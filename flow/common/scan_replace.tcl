@@ -68,6 +68,12 @@ puts "Scan: moved the test enable of $regated clock gates to scan_en"
 
 # Scan enable free in the flow
 # The repairer leaves a net under case analysis alone, so scan_en would reach
-# every SE pin unbuffered. The flow times scan_en as an input instead; sign-off
-# holds it at 0 in functional mode.
+# every SE pin unbuffered. The flow lifts the case analysis so that scan_en
+# gets its buffer tree; sign-off holds scan_en at 0 in functional mode.
 unset_case_analysis [get_ports scan_en]
+
+# scan_en changes only in scan shift, whose clock is 5 ns, so in the flow its
+# paths get the shift period (five functional cycles) for setup and keep their
+# hold check. Sign-off times them in the shift mode.
+set_multicycle_path -setup 5 -from [get_ports scan_en]
+set_multicycle_path -hold 4 -from [get_ports scan_en]

@@ -19,6 +19,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# The typical corner serves only the timing view that sign-off reads at TT.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # DFFHQx4 has no scan twin, so no flop may map to it. The platform assigns this
 # list after the design's settings, hence the override.
@@ -35,10 +37,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 888.9
 export CLOCK_GATE_MIN_FLOPS = 4
 
 # Floorplan
-# The outline is fixed for the top's floorplan: 73.44 um of rows each way hold
-# the synthesized netlist at 58%, inside a 1.08 um ring for the grid and pins.
-export DIE_AREA = 0 0 75.6 75.6
-export CORE_AREA = 1.08 1.08 74.52 74.52
+# The outline holds the netlist with its scan flops at 58% of 77.76 um of rows
+# each way, inside a 1.08 um ring for the grid and pins. Sized on the netlist
+# before scan, it had started at 64%.
+export DIE_AREA = 0 0 79.92 79.92
+export CORE_AREA = 1.08 1.08 78.84 78.84
 export FOOTPRINT_TCL = $(TCB_ROOT)/flow/tcb_tile/pins.tcl
 export POST_FLOORPLAN_TCL = $(TCB_ROOT)/flow/common/scan_replace.tcl
 export PDN_TCL = $(TCB_ROOT)/flow/tcb_tile/pdn.tcl

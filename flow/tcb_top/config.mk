@@ -39,10 +39,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 888.9
 export CLOCK_GATE_MIN_FLOPS = 4
 
 # Floorplan
-# West column 136 um, tile array 332.4 um, east column 179 um, with 12 um
-# between them; the height holds three tile rows with 20 um below and above.
-export DIE_AREA = 0 0 673.596 291.6
-export CORE_AREA = 1.08 1.08 672.516 290.52
+# West column 136 um, tile array 349.7 um, east column 179 um, with 12 um
+# between them; the height holds three tile rows with 14 um below and above.
+export DIE_AREA = 0 0 691.2 291.6
+export CORE_AREA = 1.08 1.08 690.12 290.52
 export FOOTPRINT_TCL = $(TCB_ROOT)/flow/tcb_top/pins.tcl
 export POST_FLOORPLAN_TCL = $(TCB_ROOT)/flow/common/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(TCB_ROOT)/flow/tcb_top/macros.tcl
