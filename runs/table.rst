@@ -1,0 +1,18 @@
+Runs
+====
+
+=====================  ==================  ========  ============  ===========  =========  =====  =========================
+Run                    Stage reached       WNS (ps)  TNS (ps)      Hold (ps)    Overflow   DRC    Area
+=====================  ==================  ========  ============  ===========  =========  =====  =========================
+tile taps trial        synthesis only      --        --            --           --         --     20,518 cells, 3,060 um2
+tile place (02)        detailed placement  +39.4     0             31 endpoints --         --     25,429 cells synthesized
+tile route 1 (03)      global route fails  --        --            --           1,959      --     31,579 cells
+tile route 2 (03)      stopped after CTS   -256.7    --            --           0          --     --
+tile route 3 (03)      global route        -33.0     -33.0         0 endpoints  0          --     30,067 cells
+top place (04)         detailed placement  -375.7    -314,354      --           --         --     61,167 cells synthesized
+=====================  ==================  ========  ============  ===========  =========  =====  =========================
+
+Setup figures are at SS with the 5% derates and 30 ps of uncertainty. Before the
+clock tree they use ideal clocks and placement parasitics; the hold column counts
+endpoints that the fast corner reported. DRC is blank where no run reached detailed
+routing.
