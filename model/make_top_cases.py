@@ -387,6 +387,10 @@ def power_run(case, slots, chunks=5):
             case.read(STATUS, 1, 3)
     case.wait_chunk(chunks - 1)
     case.figure(FIGURE_WINDOW_END)
+
+    # Busy bits are seen while passes are in flight
+    for slot in slots[:1] + slots[-1:]:
+        case.poll(BUSY + 4 * (slot // 32), 1 << (slot % 32), 1 << (slot % 32))
     case.wait_chunk(chunks, 3300)
     case.feed_to(chunks)
     case.drain()
@@ -590,10 +594,12 @@ def make_single():
             plan[slot] = (state, config)
             case.code_rows(slot, state, config, 4)
         plans.append(plan)
+    fast = fast_e1_slots(case, [100, 150, 200, 250, 350, 420], start=6)
 
-    for slot, (state, config) in plans[0].items():
+    for slot, (state, config) in list(plans[0].items()) + list(fast.items()):
         case.write_state(slot, state)
         case.write_config(slot, config)
+    phases[2] += list(fast)
     case.set_enables(phases[0], True)
     case.source(SOURCE_RATE, 9)
     for index in (1, 2):
@@ -604,6 +610,8 @@ def make_single():
             case.write_state(slot, state)
             case.write_config(slot, config)
         case.set_enables(phases[index], True)
+    case.wait_chunk(7, 200)
+    case.poll(BUSY + 4 * (100 // 32), 1 << (100 % 32), 1 << (100 % 32))
     case.wait_chunk(9, 1500)
     case.feed_to(9)
     case.drain()
@@ -611,8 +619,33 @@ def make_single():
     case.check_idle(chunk=9)
     case.check_enables()
     case.check_states(sum(phases, []))
+
+    # presetn in each pclk cycle of an access to a slow unit: the next access never
+    # completes with the data of the interrupted one
+    spare = [model.pack_config(rng.getrandbits(32), NOMINAL_RATE, 0, 3, 1) for _ in range(2)]
+    for index, config in enumerate(spare):
+        case.write_config(300 + index, config)
+    case.test(TEST_APB_RESET_SWEEP, context_address(300, 4), context_address(301, 5), spare[0] & MASK32,
+              (spare[1] >> 32) & MASK32)
     case.end()
     return case
+
+
+def fast_e1_slots(case, slots, start):
+    """E1 slots near the highest code rate with twelfth 11 in their first pass, whose epoch falls in
+    their second: the data prompt reaches window chip 10 in the last beats of the first pass."""
+    rng = case.rng
+    plan = {}
+    for slot in slots:
+        rate = (1 << 30) - 1 - rng.randrange(1 << 20)
+        config = case.config(0, rate)
+        while True:
+            state = case.state(0, config, epoch_pass=1, first=1, start=start)
+            if model.unpack_state(state)["u"] == 11:
+                break
+        case.code_rows(slot, state, config, 4)
+        plan[slot] = (state, config)
+    return plan
 
 
 def make_resets():

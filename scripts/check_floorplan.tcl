@@ -241,38 +241,39 @@ if {$level eq "tcb_top"} {
 # Scan
 # Every flop is a scan flop, sits in exactly one chain whose links run from
 # scan_in through SI and QN to scan_out, and each chain holds one clock domain.
-proc clock_root {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      return [[lindex [$net getBTerms] 0] getName]
+# The port at the root of a net's clock tree, through buffers and clock gates
+proc clock_root {net} {
+  global roots_of
+  if {$net eq "NULL"} { return "" }
+  set name [$net getName]
+  if {[info exists roots_of($name)]} { return $roots_of($name) }
+  if {[llength [$net getBTerms]] > 0} {
+    set root [[lindex [$net getBTerms] 0] getName]
+  } else {
+    set root ""
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      foreach pin {A CLK} {
+        set input [[$driver getInst] findITerm $pin]
+        if {$input ne "NULL"} {
+          set root [clock_root [$input getNet]]
+          break
+        }
+      }
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} { return "" }
-    set input ""
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set input $iterm }
-    }
-    if {$input eq ""} { return "" }
-    set net [$input getNet]
   }
-  return ""
+  set roots_of($name) $root
+  return $root
 }
 
 # The net that a chain link starts from, behind any repair buffers
 proc link_source {net} {
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       return $net
     }
-    set net [[$driver findITerm A] getNet]
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   return $net
 }
@@ -324,7 +325,7 @@ dict for {chain entry} $chains {
       incr broken
     }
     set source [[$inst findITerm QN] getNet]
-    dict set roots [clock_root $inst] 1
+    dict set roots [clock_root [[$inst findITerm CLK] getNet]] 1
   }
   set port [$block findBTerm "scan_out\[$chain\]"]
   if {[link_source [$port getNet]] ne [link_source $source]} { incr broken }

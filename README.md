@@ -23,7 +23,7 @@ The design is not signed off. The RTL, the model and both benches are complete a
 size and pass, and both levels have been placed on their designed floorplans. The top
 misses the clock after placement in its accumulator, and no level has been routed to
 GDS yet, so most sign-off checks have not run. The figures below come from the runs
-recorded in `runs/`, on the RTL of commit 5e4b1c0 and earlier commits named there;
+recorded in `runs/`, made on the sources of commits 9ce0f06 to 61f0453;
 `signoff/pending` lists what is open.
 
 | Target | Limit | Measured | Source |
