@@ -1,9 +1,9 @@
 // Accumulator store: tile records into 20-bit saturating accumulators, one 1,024-bit row a slot.
-// A record taken from the end of a row chain is judged against the local generation copy,
-// returned to the scheduler as its state word, and for a current generation added into its
-// slot's row by a read, an add stage and a write, with registers after the read and before
-// the write. The result stream claims pending rows through the same bank ports, in cycles
-// that the record pipeline leaves free.
+// A record taken from the end of a row chain is judged against the local generation copy
+// and the slot flags, returned to the scheduler as its state word, and for a current
+// generation added into its slot's row by a read, an add stage and a write, with registers
+// after the read and before the write. The result stream claims pending rows through the
+// same bank ports, in cycles that the record pipeline leaves free.
 module tcb_accumulator #(
   parameter  int TAPS        = 8,
   localparam int RECORD_BITS = tcb_top_pkg::record_bits(TAPS),
@@ -53,23 +53,39 @@ module tcb_accumulator #(
   localparam int KEPT_BITS = VECTOR_BITS + HEADER_BITS;
   localparam logic [8:0] BANK_BOUNDARY = 9'(BANK_SLOTS);
 
-  // Record capture
+  // Strobe register at the east column
+  logic [TILE_ROWS-1:0] take_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_row <= '0;
+    end else begin
+      take_row <= record_take;
+    end
+  end
+
+  // Record capture, one cycle after record_take. The last tile of the row shifts its
+  // record stage only at the end of the cycle after the strobe, so res_out still holds the
+  // record here.
   logic                   take_any;
   logic [RECORD_BITS-1:0] take_record;
+  logic [8:0]             take_slot;
   logic                   record_clk;
   logic [RECORD_BITS-1:0] record_q;
   logic                   take_q;
 
-  assign take_any = |record_take;
+  assign take_any = |take_row;
 
   always_comb begin
     take_record = '0;
     for (int r = 0; r < TILE_ROWS; r++) begin
-      if (record_take[r]) begin
+      if (take_row[r]) begin
         take_record = take_record | row_record[r];
       end
     end
   end
+
+  assign take_slot = take_record[REC_SLOT +: 9];
 
   tcb_clock_gate u_record_gate (
     .clk         (clk),
@@ -78,8 +94,22 @@ module tcb_accumulator #(
     .gated_clk   (record_clk)
   );
 
+  // Slot decode, bank and row, registered with the record
+  logic [SLOT_WORDS-1:0] record_word;
+  logic [31:0]           record_index;
+  logic                  record_bank;
+  logic [7:0]            record_row;
+
   always_ff @(posedge record_clk) begin
     record_q <= take_record;
+    for (int g = 0; g < SLOT_WORDS; g++) begin
+      record_word[g] <= take_slot[8:5] == 4'(g);
+    end
+    for (int i = 0; i < 32; i++) begin
+      record_index[i] <= take_slot[4:0] == 5'(i);
+    end
+    record_bank <= take_slot >= BANK_BOUNDARY;
+    record_row  <= (take_slot >= BANK_BOUNDARY) ? 8'(take_slot - BANK_BOUNDARY) : take_slot[7:0];
   end
 
   always_ff @(posedge clk) begin
@@ -120,47 +150,67 @@ module tcb_accumulator #(
   logic [SLOT_COUNT-1:0]       open_flag;
   logic [SLOT_COUNT-1:0]       overrun_flag;
 
-  // Decide stage
-  logic       decide_current;
-  logic       decide_keep;
-  logic       decide_stale;
-  logic       decide_afresh;
-  logic       decide_drop;
-  logic       decide_bank;
-  logic [7:0] decide_row;
+  // Select stage: the record's flags through the registered decode
+  logic [SLOT_WORDS-1:0] word_generation;
+  logic [SLOT_WORDS-1:0] word_open;
+  logic [SLOT_WORDS-1:0] word_pending;
+  logic                  select_generation;
+  logic                  select_open;
+  logic                  select_pending;
+  logic                  select_current;
 
-  assign decide_current = generation_copy[record_slot] == record_generation;
-  assign decide_keep    = take_q & decide_current;
-  assign decide_stale   = take_q & ~decide_current;
-  assign decide_afresh  = record_first | ~open_flag[record_slot];
-  assign decide_drop    = decide_keep & pending[record_slot];
-  assign decide_bank    = record_slot >= BANK_BOUNDARY;
-  assign decide_row     = decide_bank ? 8'(record_slot - BANK_BOUNDARY) : record_slot[7:0];
+  always_comb begin
+    for (int g = 0; g < SLOT_WORDS; g++) begin
+      word_generation[g] = |(generation_copy[32 * g +: 32] & record_index);
+      word_open[g]       = |(open_flag[32 * g +: 32] & record_index);
+      word_pending[g]    = |(pending[32 * g +: 32] & record_index);
+    end
+  end
 
-  // Read stage
-  logic       read_valid;
-  logic       read_needed;
-  logic       read_afresh;
-  logic       read_bank;
-  logic [7:0] read_row;
+  assign select_generation = |(word_generation & record_word);
+  assign select_open       = |(word_open & record_word);
+  assign select_pending    = |(word_pending & record_word);
+  assign select_current    = select_generation == record_generation;
+
+  // Decide stage. A record is judged on the flags as they stand in the cycle after its
+  // capture (two cycles after record_take); a claim of the row granted before that cycle
+  // sends the result, and claims of the slot are refused from then until the drop has
+  // cleared the pending bit.
+  logic decide_valid;
+  logic decide_keep;
+  logic decide_stale;
+  logic decide_drop;
+  logic decide_afresh;
+  logic read_needed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_valid  <= 1'b0;
-      read_needed <= 1'b0;
+      decide_valid <= 1'b0;
+      decide_keep  <= 1'b0;
+      decide_stale <= 1'b0;
+      decide_drop  <= 1'b0;
+      read_needed  <= 1'b0;
     end else begin
-      read_valid  <= decide_keep;
-      read_needed <= decide_keep & ~decide_afresh;
+      decide_valid <= take_q;
+      decide_keep  <= take_q & select_current;
+      decide_stale <= take_q & ~select_current;
+      decide_drop  <= take_q & select_current & select_pending;
+      read_needed  <= take_q & select_current & select_open & ~record_first;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_afresh <= decide_afresh;
-    read_bank   <= decide_bank;
-    read_row    <= decide_row;
+    decide_afresh <= record_first | ~select_open;
   end
 
-  // Record values held for the add stage, two cycles after the read
+  // The row read is issued in the decide stage, from registered decisions only
+  logic       read_bank;
+  logic [7:0] read_row;
+
+  assign read_bank = record_bank;
+  assign read_row  = record_row;
+
+  // Record values held for the add stage, two cycles after the read, and for beat 1
   logic                  carry_clk;
   logic [SUMS-1:0][15:0] carry_sums;
   logic [15:0]           carry_chunk;
@@ -170,10 +220,12 @@ module tcb_accumulator #(
   logic                  carry_bank;
   logic [7:0]            carry_row;
   logic [8:0]            carry_slot;
+  logic [13:0]           carry_chip;
+  logic [3:0]            carry_twelfth;
 
   tcb_clock_gate u_carry_gate (
     .clk         (clk),
-    .enable      (read_valid),
+    .enable      (decide_keep),
     .test_enable (scan_en),
     .gated_clk   (carry_clk)
   );
@@ -183,10 +235,12 @@ module tcb_accumulator #(
     carry_chunk  <= record_chunk;
     carry_offset <= record_offset;
     carry_epoch  <= record_epoch;
-    carry_afresh <= read_afresh;
-    carry_bank   <= read_bank;
-    carry_row    <= read_row;
-    carry_slot   <= record_slot;
+    carry_afresh  <= decide_afresh;
+    carry_bank    <= read_bank;
+    carry_row     <= read_row;
+    carry_slot    <= record_slot;
+    carry_chip    <= record_chip;
+    carry_twelfth <= record_twelfth;
   end
 
   // Macro output and add stage valid bits
@@ -198,7 +252,7 @@ module tcb_accumulator #(
       memory_valid <= 1'b0;
       add_valid    <= 1'b0;
     end else begin
-      memory_valid <= read_valid;
+      memory_valid <= decide_keep;
       add_valid    <= memory_valid;
     end
   end
@@ -286,12 +340,12 @@ module tcb_accumulator #(
   assign claim_bank     = claim_slot >= BANK_BOUNDARY;
   assign claim_row      = claim_bank ? 8'(claim_slot - BANK_BOUNDARY) : claim_slot[7:0];
 
-  // A record being judged, or one that has just dropped its row's result, holds the claim
-  // off, so a claimed result is never also counted as dropped.
+  // A record being selected or decided, or one that has just dropped its row's result,
+  // holds the claim off, so a claimed result is never also counted as dropped.
   logic       drop_q;
   logic [8:0] drop_slot_q;
 
-  assign claim_conflict = (take_q & record_slot == claim_slot) | (drop_q & drop_slot_q == claim_slot);
+  assign claim_conflict = ((take_q | decide_valid) & record_slot == claim_slot) | (drop_q & drop_slot_q == claim_slot);
   assign claim_grant    = claim_request & ~claim_conflict & ~read_needed
                         & ~(write_valid & write_bank == claim_bank);
 
@@ -410,21 +464,18 @@ module tcb_accumulator #(
   end
 
   // Slot decoders, shared by the groups
-  logic [31:0] record_index;
   logic [31:0] write_index;
   logic [31:0] claim_index;
 
   always_comb begin
-    record_index = '0;
     write_index  = '0;
     claim_index  = '0;
-    record_index[record_slot[4:0]] = 1'b1;
     write_index[write_slot[4:0]]   = 1'b1;
     claim_index[claim_slot[4:0]]   = 1'b1;
   end
 
   for (genvar g = 0; g < SLOT_WORDS; g++) begin : g_flags
-    logic        record_here;
+    logic        flag_reset;
     logic        write_here;
     logic        claim_here;
     logic        flag_enable;
@@ -439,10 +490,14 @@ module tcb_accumulator #(
     logic        generation_clk;
     logic [31:0] group_generation;
 
-    assign record_here = record_slot[8:5] == 4'(g);
+    // Local copy of the reset; the group leaves reset one cycle after the core
+    always_ff @(posedge clk) begin
+      flag_reset <= ~rst_n;
+    end
+
     assign write_here  = write_slot[8:5] == 4'(g);
     assign claim_here  = claim_slot[8:5] == 4'(g);
-    assign flag_enable = ~rst_n | (take_q & record_here) | (write_fire & write_here) | (claim_grant & claim_here);
+    assign flag_enable = flag_reset | (decide_drop & record_word[g]) | (write_fire & write_here) | (claim_grant & claim_here);
 
     tcb_clock_gate u_flag_gate (
       .clk         (clk),
@@ -451,12 +506,12 @@ module tcb_accumulator #(
       .gated_clk   (flag_clk)
     );
 
-    assign drop_bits  = {32{decide_drop & record_here}} & record_index;
+    assign drop_bits  = {32{decide_drop & record_word[g]}} & record_index;
     assign claim_bits = {32{claim_grant & claim_here}} & claim_index;
     assign write_bits = {32{write_fire & write_here}} & write_index;
 
     always_ff @(posedge flag_clk) begin
-      if (!rst_n) begin
+      if (flag_reset) begin
         group_pending <= '0;
         group_open    <= '0;
         group_overrun <= '0;
@@ -471,7 +526,7 @@ module tcb_accumulator #(
     assign open_flag[32 * g +: 32]    = group_open;
     assign overrun_flag[32 * g +: 32] = group_overrun;
 
-    assign generation_enable = ~rst_n | (generation_update & generation_word == 4'(g));
+    assign generation_enable = flag_reset | (generation_update & generation_word == 4'(g));
 
     tcb_clock_gate u_generation_gate (
       .clk         (clk),
@@ -481,7 +536,7 @@ module tcb_accumulator #(
     );
 
     always_ff @(posedge generation_clk) begin
-      if (!rst_n) begin
+      if (flag_reset) begin
         group_generation <= '0;
       end else begin
         group_generation <= group_generation ^ generation_toggle;
@@ -499,16 +554,17 @@ module tcb_accumulator #(
     end
   end
 
-  // State return: beat 0 from the decide stage, beat 1 of a kept record in the next cycle
+  // State return: beat 0 from the decide stage, beat 1 of a kept record from the carry
+  // registers in the next cycle, since the next record may already be in record_q
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       return_valid <= 1'b0;
       return_drop  <= 1'b0;
       return_beat  <= 1'b0;
     end else begin
-      return_valid <= take_q | read_valid;
+      return_valid <= decide_valid | memory_valid;
       return_drop  <= decide_stale;
-      return_beat  <= ~take_q & read_valid;
+      return_beat  <= ~decide_valid & memory_valid;
     end
   end
 
@@ -518,15 +574,17 @@ module tcb_accumulator #(
     state_word = '0;
     state_word[STATE_THETA +: 32]    = record_phase;
     state_word[STATE_FRACTION +: 32] = record_fraction;
-    state_word[STATE_CHIP +: 14]     = record_chip;
-    state_word[STATE_TWELFTH +: 4]   = record_twelfth;
+    state_word[STATE_CHIP +: 14]     = carry_chip;
+    state_word[STATE_TWELFTH +: 4]   = carry_twelfth;
     state_word[STATE_FIRST]          = 1'b0;
-    state_word[STATE_CHUNK +: 16]    = record_chunk;
+    state_word[STATE_CHUNK +: 16]    = carry_chunk;
   end
 
   always_ff @(posedge clk) begin
-    return_slot <= record_slot;
-    if (take_q) begin
+    if (decide_valid) begin
+      return_slot <= record_slot;
+    end
+    if (decide_valid) begin
       return_data <= state_word[63:0];
     end else begin
       return_data <= state_word[127:64];
@@ -546,8 +604,8 @@ module tcb_accumulator #(
     end else begin
       bus_acknowledge <= bus_access;
       if (bus_access & bus_write) begin
-        overrun_count <= {15'h0000, decide_drop};
-      end else if (decide_drop & overrun_count != 16'hFFFF) begin
+        overrun_count <= {15'h0000, drop_q};
+      end else if (drop_q & overrun_count != 16'hFFFF) begin
         overrun_count <= overrun_count + 16'd1;
       end
     end

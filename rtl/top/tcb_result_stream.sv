@@ -36,24 +36,14 @@ module tcb_result_stream #(
   localparam logic [3:0] LAST_GROUP = 4'(SLOT_WORDS - 1);
   localparam logic [3:0] LAST_BEAT = 4'(BEATS - 1);
 
-  // Pending scan
+  // Pending scan. A granted slot stays a candidate for one more cycle, until its pending
+  // bit clears, and no claim is requested in that cycle because one is outstanding.
   logic [3:0]  group;
-  logic [31:0] group_pending;
-  logic [31:0] granted_bit;
   logic [31:0] group_candidates;
   logic [4:0]  lowest;
   logic        candidate_valid;
 
-  assign group_pending = pending[32 * group +: 32];
-
-  always_comb begin
-    granted_bit = '0;
-    if (claim_grant & claim_slot[8:5] == group) begin
-      granted_bit[claim_slot[4:0]] = 1'b1;
-    end
-  end
-
-  assign group_candidates = group_pending & ~granted_bit;
+  assign group_candidates = pending[32 * group +: 32];
 
   always_comb begin
     lowest = '0;
@@ -89,9 +79,17 @@ module tcb_result_stream #(
   logic                   prefetch_valid;
   logic                   prefetch_clk;
   logic [BUFFER_BITS-1:0] prefetch;
-  logic                   output_load;
+  logic                   prefetch_hold;
+  logic                   prefetch_release;
+  logic                   output_valid;
+  logic                   output_last;
 
   assign claim_request = candidate_valid & ~claim_pending & ~prefetch_valid;
+
+  // A prefetched result leaves for an empty output buffer, or behind the last beat on a
+  // transfer
+  assign prefetch_hold    = result_load | (prefetch_valid & output_valid);
+  assign prefetch_release = prefetch_valid & ~result_load & output_valid & output_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -99,7 +97,7 @@ module tcb_result_stream #(
       prefetch_valid <= 1'b0;
     end else begin
       claim_pending  <= (claim_pending & ~result_load) | claim_grant;
-      prefetch_valid <= result_load | (prefetch_valid & ~output_load);
+      prefetch_valid <= prefetch_hold & ~(m_axis_tready & prefetch_release);
     end
   end
 
@@ -121,39 +119,20 @@ module tcb_result_stream #(
                  result_slot};
   end
 
-  // Output buffer; its low 64 bits are the port register
-  logic                   output_valid;
-  logic                   output_last;
+  // Output buffer; its low 64 bits are the port register. m_axis_tready only opens the
+  // clock gate and clears prefetch_valid, each through one gate, because the port budget
+  // leaves it little of the cycle. Inside the gated domain a valid buffer has transferred.
   logic [3:0]             output_beat;
-  logic                   output_transfer;
-  logic                   output_shift;
+  logic                   output_idle_enable;
   logic                   output_enable;
   logic                   output_clk;
+  logic                   output_reload;
   logic [63:0]            output_port;
   logic [VECTOR_BITS-1:0] output_rest;
 
-  assign output_transfer = output_valid & m_axis_tready;
-  assign output_shift    = output_transfer & ~output_last;
-  assign output_load     = prefetch_valid & (~output_valid | (output_transfer & output_last));
-  assign output_enable   = ~rst_n | output_shift | output_load;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      output_valid <= 1'b0;
-      output_last  <= 1'b0;
-      output_beat  <= '0;
-    end else if (output_load) begin
-      output_valid <= 1'b1;
-      output_last  <= BEATS == 1;
-      output_beat  <= '0;
-    end else if (output_shift) begin
-      output_last  <= output_beat + 4'd1 == LAST_BEAT;
-      output_beat  <= output_beat + 4'd1;
-    end else if (output_transfer) begin
-      output_valid <= 1'b0;
-      output_last  <= 1'b0;
-    end
-  end
+  assign output_idle_enable = ~rst_n | (prefetch_valid & ~output_valid);
+  assign output_enable      = output_idle_enable | (output_valid & m_axis_tready);
+  assign output_reload      = prefetch_valid & (~output_valid | output_last);
 
   tcb_clock_gate u_output_gate (
     .clk         (clk),
@@ -162,9 +141,26 @@ module tcb_result_stream #(
     .gated_clk   (output_clk)
   );
 
-  // The select of the data mux is free of m_axis_tready, which only opens the clock gate.
   always_ff @(posedge output_clk) begin
-    if (prefetch_valid & (~output_valid | output_last)) begin
+    if (!rst_n) begin
+      output_valid <= 1'b0;
+      output_last  <= 1'b0;
+      output_beat  <= '0;
+    end else if (output_reload) begin
+      output_valid <= 1'b1;
+      output_last  <= BEATS == 1;
+      output_beat  <= '0;
+    end else if (~output_last) begin
+      output_last  <= output_beat + 4'd1 == LAST_BEAT;
+      output_beat  <= output_beat + 4'd1;
+    end else begin
+      output_valid <= 1'b0;
+      output_last  <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge output_clk) begin
+    if (output_reload) begin
       output_rest <= prefetch[BUFFER_BITS-1:64];
     end else begin
       output_rest <= output_rest >> 64;
@@ -174,7 +170,7 @@ module tcb_result_stream #(
   always_ff @(posedge output_clk) begin
     if (!rst_n) begin
       output_port <= '0;
-    end else if (prefetch_valid & (~output_valid | output_last)) begin
+    end else if (output_reload) begin
       output_port <= prefetch[63:0];
     end else begin
       output_port <= output_rest[63:0];
