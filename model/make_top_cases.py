@@ -42,6 +42,7 @@ OP_MEASURE = 0x0C
 OP_TEST = 0x0D
 OP_STALLS = 0x0E
 OP_STATE_WRITE = 0x0F
+OP_BUSY_SWEEP = 0x10
 OP_END = 0xFF
 
 FLAG_ERROR = 1 << 0
@@ -163,6 +164,9 @@ class Case:
 
     def test(self, kind, address=0, argument=0, data=0, mask=0):
         self.step(OP_TEST, kind, address, argument, data, mask)
+
+    def busy_sweep(self, timeout, group):
+        self.step(OP_BUSY_SWEEP, 0, 0, timeout, group)
 
     def stalls(self):
         self.step(OP_STALLS)
@@ -387,10 +391,6 @@ def power_run(case, slots, chunks=5):
             case.read(STATUS, 1, 3)
     case.wait_chunk(chunks - 1)
     case.figure(FIGURE_WINDOW_END)
-
-    # Busy bits are seen while passes are in flight
-    for slot in slots[:1] + slots[-1:]:
-        case.poll(BUSY + 4 * (slot // 32), 1 << (slot % 32), 1 << (slot % 32))
     case.wait_chunk(chunks, 3300)
     case.feed_to(chunks)
     case.drain()
@@ -530,6 +530,7 @@ def make_saturated():
     case.source(SOURCE_SATURATED, 8)
     case.wait_chunk(4, 1000)
     case.read(STATUS, 3)
+    case.busy_sweep(3600, 5)
     case.wait_chunk(8, 3000)
     case.measure(2, 7)
     case.feed_to(8)

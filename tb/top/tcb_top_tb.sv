@@ -613,6 +613,52 @@ module tcb_top_tb;
     end
   endtask
 
+  // Reads the BUSY words of a group in turn while passes run: every enabled slot must be
+  // seen busy within the given number of clk cycles. A word is read about every 15 ns at
+  // the fast pclk, and a slot stays busy for about two passes, so groups are kept small.
+  task automatic busy_sweep(input step_t step);
+    logic [31:0] enabled [15];
+    logic [31:0] seen [15];
+    logic [31:0] data;
+    logic error;
+    logic complete;
+    int group;
+    realtime deadline;
+    group = int'(step.data);
+    for (int k = 0; k < 15; k++) begin
+      apb_read(ADDR_ENABLE + 16'(4 * k), enabled[k], error);
+      apb_close();
+      if (error) fail($sformatf("ENABLE[%0d] read with pslverr", k));
+      seen[k] = '0;
+    end
+    for (int first = 0; first < 15; first += group) begin
+      deadline = $realtime + real'(step.argument) * clk_ns;
+      complete = 1'b0;
+      while (!complete && $realtime < deadline) begin
+        complete = 1'b1;
+        for (int k = first; k < first + group && k < 15; k++) begin
+          if ((seen[k] & enabled[k]) != enabled[k]) begin
+            apb_read(ADDR_BUSY + 16'(4 * k), data, error);
+            apb_close();
+            if (error) begin
+              fail($sformatf("BUSY[%0d] read with pslverr", k));
+            end else if ((data & ~enabled[k]) != 0) begin
+              fail($sformatf("BUSY[%0d] reads %h, enables %h", k, data, enabled[k]));
+            end
+            seen[k] |= data;
+            complete = 1'b0;
+          end
+        end
+      end
+      for (int k = first; k < first + group && k < 15; k++) begin
+        if ((seen[k] & enabled[k]) != enabled[k]) begin
+          fail($sformatf("BUSY[%0d]: enabled slots %h never seen busy in %0d cycles", k,
+                         enabled[k] & ~seen[k], step.argument));
+        end
+      end
+    end
+  endtask
+
   // Waits for a chunk to be taken, then until a number of clk cycles after its last beat
   int late_steps = 0;
 
@@ -698,6 +744,7 @@ module tcb_top_tb;
         OP_READ:        do_read(step);
         OP_POLL:        do_poll(step);
         OP_STATE_WRITE: do_state_write(step);
+        OP_BUSY_SWEEP:  busy_sweep(step);
         OP_WAIT_CHUNK:  wait_chunk(step);
         OP_WAIT_CYCLES: repeat (int'(step.argument)) @(posedge clk);
         OP_SOURCE: begin

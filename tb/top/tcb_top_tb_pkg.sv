@@ -29,6 +29,7 @@ package tcb_top_tb_pkg;
   localparam logic [7:0] OP_TEST         = 8'h0D;
   localparam logic [7:0] OP_STALLS       = 8'h0E;
   localparam logic [7:0] OP_STATE_WRITE  = 8'h0F;
+  localparam logic [7:0] OP_BUSY_SWEEP   = 8'h10;
   localparam logic [7:0] OP_END          = 8'hFF;
 
   // Flags of OP_WRITE and OP_READ
