@@ -9,6 +9,7 @@ tile place (02)        detailed placement  +39.4     0             31 endpoints 
 tile route 1 (03)      global route fails  --        --            --           1,959      --     31,579 cells
 tile route 2 (03)      stopped after CTS   -256.7    --            --           0          --     --
 tile route 3 (03)      global route        -33.0     -33.0         0 endpoints  0          --     30,067 cells
+tile routed (05)       detailed route      -36.6     -141.0        7 endpoints  0          0      30,067 cells before route
 top place (04)         detailed placement  -375.7    -314,354      --           --         --     61,167 cells synthesized
 =====================  ==================  ========  ============  ===========  =========  =====  =========================
 

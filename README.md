@@ -21,15 +21,16 @@ of the implementation runs.
 
 The design is not signed off. The RTL, the model and both benches are complete at full
 size and pass, and both levels have been placed on their designed floorplans. The top
-misses the clock after placement in its accumulator, and no level has been routed to
-GDS yet, so most sign-off checks have not run. The figures below come from the runs
-recorded in `runs/`, made on the sources of commits 9ce0f06 to 61f0453;
+misses the clock after placement in its accumulator. The tile has been routed with no
+router violation in a trial run, but no level has reached GDS yet, so most sign-off
+checks have not run. The figures below come from the runs
+recorded in `runs/`, made on the sources of commits 9ce0f06 to 61f0453, and the `signoff` rows on the latest commit;
 `signoff/pending` lists what is open.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, tile | 888.9 ps at SS | placed: +39.4 ps; global route: -33.0 ps (one output port) | runs/02, runs/03 |
-| Core clock, top | 888.9 ps at SS | placed: -375.7 ps, all in the accumulator | runs/04 |
+| Core clock, tile | 888.9 ps at SS | placed: +39.4 ps; routed: -36.6 ps, on output ports | runs/02, runs/05 |
+| Core clock, top | 888.9 ps at SS | placed: -375.7 ps, all in the accumulator; re-pipelined since, not yet placed again | runs/04 |
 | Pass length (`slot_cycles`) | at most 68 | 68 | top bench, run `saturated` |
 | Input stalls at 81.84 Msps | 0 | 0 | top bench, run `full` |
 | SLVT share | at most 32% | tile 13.1%, top 7.8%, block 12.2% | `scripts/cell_shares.py` on the placed netlists |
@@ -45,7 +46,7 @@ recorded in `runs/`, made on the sources of commits 9ce0f06 to 61f0453;
 | --- | --- | --- |
 | lock, design, bench | pass | pass |
 | coverage | pass | pass |
-| mutants | pass (29 of 30, 16 of 20) | open: 23 of 30 (bar 26), 18 of 20 |
+| mutants | pass (29 of 30, 16 of 20) | pass |
 | `--early` (constraints, taps) | pass on the placed tile | pass on the placed top |
 | everything after routing | not run | not run |
 
