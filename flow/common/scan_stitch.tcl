@@ -94,9 +94,14 @@ foreach {clock chains} $::env(SCAN_CHAINS) {
                       [scan_snake [lrange $members $middle end] 0]]
 
     # A chain that ended on a synchronizer's first stage would show a crossing
-    # at scan_out, so such a flop trades places with its predecessor.
-    if {[llength $order] > 1 && [string match *stage1* [[lindex $order end 2] getName]]} {
-      set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
+    # at scan_out, so the last flop that is no such stage moves to the end.
+    set tail [llength $order]
+    while {$tail > 0 && [string match *stage1* [[lindex $order [expr {$tail - 1}] 2] getName]]} {
+      incr tail -1
+    }
+    if {$tail > 0 && $tail < [llength $order]} {
+      set last [lindex $order [expr {$tail - 1}]]
+      set order [concat [lreplace $order [expr {$tail - 1}] [expr {$tail - 1}]] [list $last]]
     }
 
     set chain [lindex $chains $strip]
