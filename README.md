@@ -45,7 +45,7 @@ recorded in `runs/`, made on the sources of commits 9ce0f06 to 61f0453, and the 
 | `signoff` check | Tile | Top |
 | --- | --- | --- |
 | lock, design, bench | pass | pass |
-| coverage | pass | pass |
+| coverage | pass (commit 9ce0f06) | pass (commit ed5d693, before the accumulator re-pipeline; not rerun) |
 | mutants | pass (29 of 30, 16 of 20) | pass |
 | `--early` (constraints, taps) | pass on the placed tile | pass on the placed top |
 | everything after routing | not run | not run |
