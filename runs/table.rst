@@ -11,6 +11,7 @@ tile route 2 (03)      stopped after CTS   -256.7    --            --           
 tile route 3 (03)      global route        -33.0     -33.0         0 endpoints  0          --     30,067 cells
 tile routed (05)       detailed route      -36.6     -141.0        7 endpoints  0          0      30,067 cells before route
 top place (04)         detailed placement  -375.7    -314,354      --           --         --     61,167 cells synthesized
+top place 2 (06)       detailed placement  -261.8    -33,800       -14.1 ps     --         --     64,928 cells placed
 =====================  ==================  ========  ============  ===========  =========  =====  =========================
 
 Setup figures are at SS with the 5% derates and 30 ps of uncertainty. Before the

@@ -1,7 +1,5 @@
 // Correlator bank top: sample buffer, scheduler, code memories, twelve tiles, accumulator store, result stream and registers
-module tcb_top #(
-  parameter int TAPS = 8
-) (
+module tcb_top (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -35,6 +33,10 @@ module tcb_top #(
   // verilator lint_on UNUSEDSIGNAL
   output logic [7:0]  scan_out
 );
+
+  // The tiles are hardened at their default of eight taps, so the top takes the
+  // same number and passes no parameter down.
+  localparam int TAPS = 8;
 
   import tcb_top_pkg::*;
 
@@ -260,7 +262,7 @@ module tcb_top #(
   );
 
   // Tiles, three rows of four
-  tcb_tile #(.TAPS(TAPS)) u_tile_0 (
+  tcb_tile u_tile_0 (
     .clk          (clk),
     .rst_n        (tile_rst_n[0]),
     .bc_data      (tile_bc_data[0]),
@@ -277,7 +279,7 @@ module tcb_top #(
     .scan_out     (tile_scan[0])
   );
 
-  tcb_tile #(.TAPS(TAPS)) u_tile_1 (
+  tcb_tile u_tile_1 (
     .clk          (clk),
     .rst_n        (tile_rst_n[0]),
     .bc_data      (tile_bc_data[1]),
@@ -294,7 +296,7 @@ module tcb_top #(
     .scan_out     (tile_scan[1])
   );
 
-  tcb_tile #(.TAPS(TAPS)) u_tile_2 (
+  tcb_tile u_tile_2 (
     .clk          (clk),
     .rst_n        (tile_rst_n[0]),
     .bc_data      (tile_bc_data[2]),
@@ -311,7 +313,7 @@ module tcb_top #(
     .scan_out     (tile_scan[2])
   );
 
-  tcb_tile #(.TAPS(TAPS)) u_tile_3 (
+  tcb_tile u_tile_3 (
     .clk          (clk),
     .rst_n        (tile_rst_n[0]),
     .bc_data      (tile_bc_data[3]),
@@ -328,7 +330,7 @@ module tcb_top #(
     .scan_out     (tile_scan[3])
   );
 
-  tcb_tile #(.TAPS(TAPS)) u_tile_4 (
+  tcb_tile u_tile_4 (
     .clk          (clk),
     .rst_n        (tile_rst_n[1]),
     .bc_data      (tile_bc_data[4]),
@@ -345,7 +347,7 @@ module tcb_top #(
     .scan_out     (tile_scan[4])
   );
 
-  tcb_tile #(.TAPS(TAPS)) u_tile_5 (
+  tcb_tile u_tile_5 (
     .clk          (clk),
     .rst_n        (tile_rst_n[1]),
     .bc_data      (tile_bc_data[5]),
@@ -362,7 +364,7 @@ module tcb_top #(
     .scan_out     (tile_scan[5])
   );
 
-  tcb_tile #(.TAPS(TAPS)) u_tile_6 (
+  tcb_tile u_tile_6 (
     .clk          (clk),
     .rst_n        (tile_rst_n[1]),
     .bc_data      (tile_bc_data[6]),
@@ -379,7 +381,7 @@ module tcb_top #(
     .scan_out     (tile_scan[6])
   );
 
-  tcb_tile #(.TAPS(TAPS)) u_tile_7 (
+  tcb_tile u_tile_7 (
     .clk          (clk),
     .rst_n        (tile_rst_n[1]),
     .bc_data      (tile_bc_data[7]),
@@ -396,7 +398,7 @@ module tcb_top #(
     .scan_out     (tile_scan[7])
   );
 
-  tcb_tile #(.TAPS(TAPS)) u_tile_8 (
+  tcb_tile u_tile_8 (
     .clk          (clk),
     .rst_n        (tile_rst_n[2]),
     .bc_data      (tile_bc_data[8]),
@@ -413,7 +415,7 @@ module tcb_top #(
     .scan_out     (tile_scan[8])
   );
 
-  tcb_tile #(.TAPS(TAPS)) u_tile_9 (
+  tcb_tile u_tile_9 (
     .clk          (clk),
     .rst_n        (tile_rst_n[2]),
     .bc_data      (tile_bc_data[9]),
@@ -430,7 +432,7 @@ module tcb_top #(
     .scan_out     (tile_scan[9])
   );
 
-  tcb_tile #(.TAPS(TAPS)) u_tile_10 (
+  tcb_tile u_tile_10 (
     .clk          (clk),
     .rst_n        (tile_rst_n[2]),
     .bc_data      (tile_bc_data[10]),
@@ -447,7 +449,7 @@ module tcb_top #(
     .scan_out     (tile_scan[10])
   );
 
-  tcb_tile #(.TAPS(TAPS)) u_tile_11 (
+  tcb_tile u_tile_11 (
     .clk          (clk),
     .rst_n        (tile_rst_n[2]),
     .bc_data      (tile_bc_data[11]),

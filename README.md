@@ -24,20 +24,20 @@ size and pass, and both levels have been placed on their designed floorplans. Th
 misses the clock after placement in its accumulator. The tile has been routed with no
 router violation in a trial run, but no level has reached GDS yet, so most sign-off
 checks have not run. The figures below come from the runs
-recorded in `runs/`, made on the sources of commits 9ce0f06 to 61f0453, and the `signoff` rows on the latest commit;
+recorded in `runs/`, made on the sources of commits 9ce0f06 to f1f0b32, and the `signoff` rows on the latest commit;
 `signoff/pending` lists what is open.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Core clock, tile | 888.9 ps at SS | placed: +39.4 ps; routed: -36.6 ps, on output ports | runs/02, runs/05 |
-| Core clock, top | 888.9 ps at SS | placed: -375.7 ps, all in the accumulator; re-pipelined since, not yet placed again | runs/04 |
+| Core clock, top | 888.9 ps at SS | placed: -375.7 ps, then -261.8 ps after a first re-pipeline of the accumulator | runs/04, runs/06 |
 | Pass length (`slot_cycles`) | at most 68 | 68 | top bench, run `saturated` |
 | Input stalls at 81.84 Msps | 0 | 0 | top bench, run `full` |
 | SLVT share | at most 32% | tile 13.1%, top 7.8%, block 12.2% | `scripts/cell_shares.py` on the placed netlists |
 | Flops behind clock gates | at least 90% | tile 98.2%, top 95.3%, block 97.6% | `scripts/cell_shares.py` |
 | Tile start utilization | 58% | 64.2% in runs/02; outline grown to 58% in runs/03 | `scripts/utilization.py` |
 | Channels between tiles | at most 12 um | 10 and 10.8 um | top floorplan, runs/04 |
-| Top cells | 48,000 (1.5 x planned) | 61,167 | runs/04 |
+| Top cells | 48,000 (1.5 x planned) | 61,167 synthesized; 64,928 placed | runs/04, runs/06 |
 | Insertion delay, skew | 595 ps, 100 ps | not measured: no clock tree at the top yet | |
 | Idle and quarter-load power | 15% and 40% of full | not measured: needs the routed netlists | |
 | Static IR drop | 1% tile, 2% top | not measured | |
