@@ -208,10 +208,12 @@ Clears        enables, generation, busy, open and      the APB state machine and
               pipeline, the result stream
 Keeps         contents of every SRAM (contexts,        all core state; samples and results
               codes, accumulator rows)                  keep flowing
-Sample port   ``s_axis_tready`` low                      unaffected
-Result port   ``m_axis_tvalid`` low; a result in        unaffected
-              progress is cut short without
-              ``m_axis_tlast``
+Sample port   ``s_axis_tready`` low from at most 4      unaffected
+              ``clk`` cycles after ``rst_n`` falls
+Result port   ``m_axis_tvalid`` low from at most 6      unaffected
+              ``clk`` cycles after ``rst_n`` falls; a
+              result still in progress is cut short
+              without ``m_axis_tlast``
 APB port      every access completes with               ``pready``, ``pslverr`` and ``prdata``
               ``pslverr`` and no effect, an access      low; no transfer completes
               waiting for the core too
@@ -227,8 +229,9 @@ the request, and not otherwise. The four-phase handshake never repeats an access
 a core reset the core side waits for the request to fall before it reports itself
 ready. The minimum lengths let each side see the other's reset: ``rst_n`` must be low
 for at least one ``pclk`` cycle after its synchronizer in the ``pclk`` domain has taken
-it, and 16 ``clk`` cycles cover the core reset's synchronizer, the row stage and the
-deepest pipeline that needs a reset.
+it, and 16 ``clk`` cycles cover the core reset's synchronizer, the two reset stages on
+the way to the east column and the deepest pipeline that needs a reset. The result
+stream sits behind those two stages, so it stops two cycles after the sample port.
 
 A DMA channel that reads the result stream must be reset with the core, because a
 core reset cuts a result short.

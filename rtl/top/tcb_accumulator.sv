@@ -2,8 +2,10 @@
 // A record taken from the end of a row chain is judged against the local generation copy
 // and the slot flags, returned to the scheduler as its state word, and for a current
 // generation added into its slot's row by a read, an add stage and a write, with registers
-// after the read and before the write. The result stream claims pending rows through the
-// same bank ports, in cycles that the record pipeline leaves free.
+// after the read and before the write. The write register holds the raw 20-bit totals with
+// an overflow bit each, and the saturation sits between it and the macros. The result stream
+// claims pending rows through the same bank ports, in cycles that the record pipeline leaves
+// free.
 module tcb_accumulator #(
   parameter  int TAPS        = 8,
   localparam int RECORD_BITS = tcb_top_pkg::record_bits(TAPS),
@@ -14,6 +16,7 @@ module tcb_accumulator #(
   input  logic                                       scan_en,
 
   input  logic [tcb_top_pkg::TILE_ROWS-1:0]          record_take,
+  input  logic [tcb_top_pkg::TILE_ROWS-1:0]          record_window,
   input  logic [tcb_top_pkg::TILE_ROWS-1:0][RECORD_BITS-1:0] row_record,
 
   input  logic                                       generation_update,
@@ -36,6 +39,10 @@ module tcb_accumulator #(
   output logic [tcb_top_pkg::SLOT_COUNT-1:0]         pending,
   input  logic                                       claim_request,
   input  logic [8:0]                                 claim_slot,
+  input  logic [tcb_top_pkg::SLOT_WORDS-1:0]         claim_word,
+  input  logic [31:0]                                claim_index,
+  input  logic                                       claim_bank,
+  input  logic [7:0]                                 claim_row,
   output logic                                       claim_grant,
   output logic                                       result_load,
   output logic [8:0]                                 result_slot,
@@ -65,8 +72,11 @@ module tcb_accumulator #(
   end
 
   // Record capture, one cycle after record_take. The last tile of the row shifts its
-  // record stage only at the end of the cycle after the strobe, so res_out still holds the
-  // record here.
+  // record stage only at the end of the cycle after the strobe, and a row shifts at most
+  // every second cycle, so res_out holds the record over the strobe's cycle and this one.
+  // The record is selected by record_window, which is high over the same two cycles, and
+  // the capture is a two-cycle path from the rows and the window. Only the clock gate's
+  // enable follows take_row in one cycle.
   logic                   take_any;
   logic [RECORD_BITS-1:0] take_record;
   logic [8:0]             take_slot;
@@ -79,7 +89,7 @@ module tcb_accumulator #(
   always_comb begin
     take_record = '0;
     for (int r = 0; r < TILE_ROWS; r++) begin
-      if (take_row[r]) begin
+      if (record_window[r]) begin
         take_record = take_record | row_record[r];
       end
     end
@@ -117,6 +127,17 @@ module tcb_accumulator #(
       take_q <= 1'b0;
     end else begin
       take_q <= take_any & take_record[REC_VALID];
+    end
+  end
+
+  // Two-cycle capture: the window and the selected record are unchanged since the edge
+  // before the capture
+  always_ff @(posedge clk) begin
+    if (rst_n && take_any) begin
+      assert (record_window == take_row && $past(record_window) == take_row)
+        else $error("record window not held over the capture");
+      assert (take_record == $past(take_record))
+        else $error("row record changed in the cycle before its capture");
     end
   end
 
@@ -216,7 +237,7 @@ module tcb_accumulator #(
   logic [15:0]           carry_chunk;
   logic [8:0]            carry_offset;
   logic                  carry_epoch;
-  logic                  carry_afresh;
+  logic [SUMS:0]         carry_afresh;
   logic                  carry_bank;
   logic [7:0]            carry_row;
   logic [8:0]            carry_slot;
@@ -235,12 +256,21 @@ module tcb_accumulator #(
     carry_chunk  <= record_chunk;
     carry_offset <= record_offset;
     carry_epoch  <= record_epoch;
-    carry_afresh  <= decide_afresh;
     carry_bank    <= read_bank;
     carry_row     <= read_row;
     carry_slot    <= record_slot;
     carry_chip    <= record_chip;
     carry_twelfth <= record_twelfth;
+  end
+
+  // One copy of the afresh flag for each accumulator and one for the pass count. A single
+  // flop would drive the 736 operand gates of the add stage through a deep buffer tree,
+  // and Yosys would merge plain copies.
+  for (genvar m = 0; m <= SUMS; m++) begin : g_afresh
+    (* keep *)
+    always_ff @(posedge carry_clk) begin
+      carry_afresh[m] <= decide_afresh;
+    end
   end
 
   // Macro output and add stage valid bits
@@ -257,44 +287,36 @@ module tcb_accumulator #(
     end
   end
 
-  // Add stage
+  // Add stage. A row that starts afresh adds to zero, so its total never overflows. The
+  // stage keeps the 20-bit total and whether it overflowed, and the write stage saturates.
   logic                  row_read_clk;
   logic [KEPT_BITS-1:0]  row_read_q;
   logic [SUMS-1:0][19:0] add_sums;
+  logic [SUMS-1:0]       add_overflow;
   logic [15:0]           add_passes;
+  logic                  add_passes_full;
   logic [15:0]           stored_passes;
-
-  assign stored_passes = row_read_q[VECTOR_BITS +: 16];
 
   always_comb begin
     for (int m = 0; m < SUMS; m++) begin
-      logic signed [19:0] chunk_sum;
+      logic signed [19:0] stored_sum;
       logic signed [20:0] total;
-      chunk_sum = 20'(signed'(carry_sums[m]));
-      total = 21'(signed'(row_read_q[20 * m +: 20])) + 21'(chunk_sum);
-      if (carry_afresh) begin
-        add_sums[m] = chunk_sum;
-      end else if (total[20] != total[19]) begin
-        add_sums[m] = total[20] ? 20'h80000 : 20'h7FFFF;
-      end else begin
-        add_sums[m] = total[19:0];
-      end
+      stored_sum = row_read_q[20 * m +: 20] & {20{~carry_afresh[m]}};
+      total = 21'(stored_sum) + 21'(signed'(carry_sums[m]));
+      add_sums[m] = total[19:0];
+      add_overflow[m] = total[20] != total[19];
     end
   end
 
-  always_comb begin
-    if (carry_afresh) begin
-      add_passes = 16'd1;
-    end else if (stored_passes == 16'hFFFF) begin
-      add_passes = stored_passes;
-    end else begin
-      add_passes = stored_passes + 16'd1;
-    end
-  end
+  assign stored_passes   = row_read_q[VECTOR_BITS +: 16] & {16{~carry_afresh[SUMS]}};
+  assign add_passes      = stored_passes + 16'd1;
+  assign add_passes_full = stored_passes == 16'hFFFF;
 
   // Write stage
   logic                 write_clk;
   logic [KEPT_BITS-1:0] write_q;
+  logic [SUMS-1:0]      write_overflow;
+  logic                 write_passes_full;
   logic                 write_valid;
   logic                 write_epoch;
   logic                 write_bank;
@@ -311,11 +333,13 @@ module tcb_accumulator #(
   );
 
   always_ff @(posedge write_clk) begin
-    write_q     <= {carry_offset, carry_chunk, add_passes, add_sums};
-    write_epoch <= carry_epoch;
-    write_bank  <= carry_bank;
-    write_row   <= carry_row;
-    write_slot  <= carry_slot;
+    write_q           <= {carry_offset, carry_chunk, add_passes, add_sums};
+    write_overflow    <= add_overflow;
+    write_passes_full <= add_passes_full;
+    write_epoch       <= carry_epoch;
+    write_bank        <= carry_bank;
+    write_row         <= carry_row;
+    write_slot        <= carry_slot;
   end
 
   // A write that meets a record read of its bank waits one cycle. Records three cycles
@@ -330,15 +354,10 @@ module tcb_accumulator #(
     end
   end
 
-  // Bank ports
-  logic       claim_bank;
-  logic [7:0] claim_row;
+  // Bank ports. The stream registers the claim's bank, row and one-hot slot with the slot.
   logic       claim_conflict;
   logic [1:0] bank_write;
   logic [1:0] bank_claim;
-
-  assign claim_bank     = claim_slot >= BANK_BOUNDARY;
-  assign claim_row      = claim_bank ? 8'(claim_slot - BANK_BOUNDARY) : claim_slot[7:0];
 
   // A record being selected or decided, or one that has just dropped its row's result,
   // holds the claim off, so a claimed result is never also counted as dropped.
@@ -357,6 +376,22 @@ module tcb_accumulator #(
     end
   end
 
+  // Saturation on the way to the macros. An overflowed total has bit 19 opposite to the
+  // true sign, so it picks the limit. A full pass count has wrapped to 0.
+  logic [SUMS-1:0][19:0] write_sums;
+
+  always_comb begin
+    for (int m = 0; m < SUMS; m++) begin
+      logic [19:0] total;
+      total = write_q[20 * m +: 20];
+      if (write_overflow[m]) begin
+        write_sums[m] = {~total[19], {19{total[19]}}};
+      end else begin
+        write_sums[m] = total;
+      end
+    end
+  end
+
   // Macros: two banks of four 256x256, row bits 256k+255 : 256k in macro k
   logic [ROW_BITS-1:0]          row_write_data;
   logic [1:0][ROW_BITS-1:0]     bank_read_data;
@@ -365,8 +400,8 @@ module tcb_accumulator #(
 
   always_comb begin
     row_write_data = '0;
-    row_write_data[VECTOR_BITS-1:0] = write_q[VECTOR_BITS-1:0];
-    row_write_data[ROW_PASSES_FIELD +: 16] = write_q[VECTOR_BITS +: 16];
+    row_write_data[VECTOR_BITS-1:0] = write_sums;
+    row_write_data[ROW_PASSES_FIELD +: 16] = write_q[VECTOR_BITS +: 16] | {16{write_passes_full}};
     row_write_data[ROW_CHUNK_FIELD +: 16] = write_q[VECTOR_BITS + 16 +: 16];
     row_write_data[ROW_OFFSET_FIELD +: 9] = write_q[VECTOR_BITS + 32 +: 9];
   end
@@ -438,10 +473,18 @@ module tcb_accumulator #(
   end
 
   // Result handed to the stream two cycles after the claim
+  logic [SLOT_WORDS-1:0] claim_overrun;
+
+  always_comb begin
+    for (int g = 0; g < SLOT_WORDS; g++) begin
+      claim_overrun[g] = claim_word[g] & |(overrun_flag[32 * g +: 32] & claim_index);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (claim_grant) begin
       result_slot    <= claim_slot;
-      result_overrun <= overrun_flag[claim_slot];
+      result_overrun <= |claim_overrun;
     end
   end
 
@@ -463,15 +506,12 @@ module tcb_accumulator #(
     drop_slot_q <= record_slot;
   end
 
-  // Slot decoders, shared by the groups
+  // Write slot decoder, shared by the groups
   logic [31:0] write_index;
-  logic [31:0] claim_index;
 
   always_comb begin
-    write_index  = '0;
-    claim_index  = '0;
-    write_index[write_slot[4:0]]   = 1'b1;
-    claim_index[claim_slot[4:0]]   = 1'b1;
+    write_index = '0;
+    write_index[write_slot[4:0]] = 1'b1;
   end
 
   for (genvar g = 0; g < SLOT_WORDS; g++) begin : g_flags
@@ -490,13 +530,15 @@ module tcb_accumulator #(
     logic        generation_clk;
     logic [31:0] group_generation;
 
-    // Local copy of the reset; the group leaves reset one cycle after the core
+    // Local copy of the reset; the group leaves reset one cycle after the core. Kept, or
+    // Yosys merges the fifteen copies into one flop that drives every flag.
+    (* keep *)
     always_ff @(posedge clk) begin
       flag_reset <= ~rst_n;
     end
 
     assign write_here  = write_slot[8:5] == 4'(g);
-    assign claim_here  = claim_slot[8:5] == 4'(g);
+    assign claim_here  = claim_word[g];
     assign flag_enable = flag_reset | (decide_drop & record_word[g]) | (write_fire & write_here) | (claim_grant & claim_here);
 
     tcb_clock_gate u_flag_gate (

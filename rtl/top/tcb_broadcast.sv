@@ -5,6 +5,8 @@
 // tree, one stage at the west column and one per tile row, so every tile sees them in
 // the same cycle. The twelve record shifts of a pass are timed here from the pass
 // start, row 0 first, one every second cycle after the tiles have loaded their records.
+// Each row's record_window is high in the cycle of its record_take and the next, which is
+// when the accumulator may select that row's record.
 module tcb_broadcast (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -23,7 +25,8 @@ module tcb_broadcast (
   output logic [11:0]           bc_start,
   output logic [11:0]           bc_ctx_shift,
   output logic [11:0]           bc_res_shift,
-  output logic [2:0]            record_take
+  output logic [2:0]            record_take,
+  output logic [2:0]            record_window
 );
 
   // Cycles from a buffer read to its first beat at the tiles' wipe-off input: the
@@ -179,12 +182,14 @@ module tcb_broadcast (
       row_ctx_shift <= '0;
       row_res_shift <= '0;
       record_take <= '0;
+      record_window <= '0;
     end else begin
       row_valid <= {3{west_valid}};
       row_start <= {3{west_start}};
       row_ctx_shift <= west_ctx_shift;
       row_res_shift <= west_res_shift;
       record_take <= west_res_shift;
+      record_window <= west_res_shift | record_take;
     end
   end
 

@@ -14,6 +14,10 @@ module tcb_result_stream #(
   input  logic [tcb_top_pkg::SLOT_COUNT-1:0] pending,
   output logic                              claim_request,
   output logic [8:0]                        claim_slot,
+  output logic [tcb_top_pkg::SLOT_WORDS-1:0] claim_word,
+  output logic [31:0]                       claim_index,
+  output logic                              claim_bank,
+  output logic [7:0]                        claim_row,
   input  logic                              claim_grant,
   input  logic                              result_load,
   input  logic [8:0]                        result_slot,
@@ -35,12 +39,15 @@ module tcb_result_stream #(
   localparam int BUFFER_BITS = 64 + VECTOR_BITS;
   localparam logic [3:0] LAST_GROUP = 4'(SLOT_WORDS - 1);
   localparam logic [3:0] LAST_BEAT = 4'(BEATS - 1);
+  localparam logic [8:0] BANK_BOUNDARY = 9'(BANK_SLOTS);
 
   // Pending scan. A granted slot stays a candidate for one more cycle, until its pending
   // bit clears, and no claim is requested in that cycle because one is outstanding.
   logic [3:0]  group;
   logic [31:0] group_candidates;
   logic [4:0]  lowest;
+  logic [31:0] lowest_bit;
+  logic [8:0]  candidate_slot;
   logic        candidate_valid;
 
   assign group_candidates = pending[32 * group +: 32];
@@ -53,6 +60,17 @@ module tcb_result_stream #(
       end
     end
   end
+
+  always_comb begin
+    logic below;
+    below = 1'b0;
+    for (int i = 0; i < 32; i++) begin
+      lowest_bit[i] = group_candidates[i] & ~below;
+      below = below | group_candidates[i];
+    end
+  end
+
+  assign candidate_slot = {group, lowest};
 
   // The candidate is renewed every cycle, so it is at most one cycle older than the
   // pending bits; the accumulator refuses a claim for a row dropped in that cycle.
@@ -68,9 +86,17 @@ module tcb_result_stream #(
     end
   end
 
+  // The claim also goes out decoded, so that the accumulator's flags and bank ports see
+  // registered one-hot selects rather than a decoder behind the claim_slot wires.
   always_ff @(posedge clk) begin
     if (|group_candidates) begin
-      claim_slot <= {group, lowest};
+      claim_slot  <= candidate_slot;
+      claim_index <= lowest_bit;
+      claim_bank  <= candidate_slot >= BANK_BOUNDARY;
+      claim_row   <= (candidate_slot >= BANK_BOUNDARY) ? 8'(candidate_slot - BANK_BOUNDARY) : candidate_slot[7:0];
+      for (int g = 0; g < SLOT_WORDS; g++) begin
+        claim_word[g] <= group == 4'(g);
+      end
     end
   end
 

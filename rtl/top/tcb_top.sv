@@ -43,9 +43,18 @@ module tcb_top (
   localparam int RECORD_BITS = record_bits(TAPS);
   localparam int VECTOR_BITS = vector_bits(TAPS);
 
-  // Core reset
+  // Core reset. The synchronizer sits at the clock entry beside the sample buffer, which
+  // takes its output directly, as does the register block. Every other unit takes its own
+  // registered copy, and the east column a second stage at the tile array, so that no
+  // reset net spans the die in one cycle. The copies are kept, or Yosys merges them.
   logic                 core_rst_n;
+  logic                 scheduler_rst_n;
+  logic                 code_fetch_rst_n;
+  logic                 broadcast_rst_n;
   logic [TILE_ROWS-1:0] tile_rst_n;
+  logic                 east_rst_n;
+  logic                 accumulator_rst_n;
+  logic                 stream_rst_n;
 
   tcb_reset_sync u_core_reset_sync (
     .clk         (clk),
@@ -53,9 +62,44 @@ module tcb_top (
     .sync_rst_n  (core_rst_n)
   );
 
-  // One stage per tile row, placed near the row
+  // West column units
+  (* keep *)
   always_ff @(posedge clk) begin
-    tile_rst_n <= {TILE_ROWS{core_rst_n}};
+    scheduler_rst_n <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    code_fetch_rst_n <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    broadcast_rst_n <= core_rst_n;
+  end
+
+  // One stage per tile row, placed near the row
+  for (genvar r = 0; r < TILE_ROWS; r++) begin : g_tile_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      tile_rst_n[r] <= core_rst_n;
+    end
+  end
+
+  // East column, through a stage at the tile array
+  (* keep *)
+  always_ff @(posedge clk) begin
+    east_rst_n <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    accumulator_rst_n <= east_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    stream_rst_n <= east_rst_n;
   end
 
   // Status wires
@@ -91,6 +135,7 @@ module tcb_top (
   logic [TILE_COUNT-1:0]       tile_bc_ctx_shift;
   logic [TILE_COUNT-1:0]       tile_bc_res_shift;
   logic [TILE_ROWS-1:0]        record_take;
+  logic [TILE_ROWS-1:0]        record_window;
 
   // Chains
   logic [TILE_ROWS-1:0][CONTEXT_BITS-1:0]  row_context;
@@ -147,6 +192,10 @@ module tcb_top (
   logic [SLOT_COUNT-1:0]  pending;
   logic                   claim_request;
   logic [8:0]             claim_slot;
+  logic [SLOT_WORDS-1:0]  claim_word;
+  logic [31:0]            claim_index;
+  logic                   claim_bank;
+  logic [7:0]             claim_row;
   logic                   claim_grant;
   logic                   result_load;
   logic [8:0]             result_slot;
@@ -176,7 +225,7 @@ module tcb_top (
   // Broadcast tree
   tcb_broadcast u_broadcast (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (broadcast_rst_n),
     .scan_en               (scan_en),
     .pass_start            (pass_start),
     .context_shift_request (context_shift_request),
@@ -189,13 +238,14 @@ module tcb_top (
     .bc_start              (tile_bc_start),
     .bc_ctx_shift          (tile_bc_ctx_shift),
     .bc_res_shift          (tile_bc_res_shift),
-    .record_take           (record_take)
+    .record_take           (record_take),
+    .record_window         (record_window)
   );
 
   // Slot scheduler
   tcb_scheduler u_scheduler (
     .clk                    (clk),
-    .rst_n                  (core_rst_n),
+    .rst_n                  (scheduler_rst_n),
     .scan_en                (scan_en),
     .chunk_number           (chunk_number[15:0]),
     .write_half_full        (write_half_full),
@@ -238,7 +288,7 @@ module tcb_top (
   // Code memories and windows
   tcb_code_fetch u_code_fetch (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (code_fetch_rst_n),
     .scan_en               (scan_en),
     .fetch_request         (fetch_request),
     .fetch_enable          (fetch_enable),
@@ -474,9 +524,10 @@ module tcb_top (
   // Accumulator store
   tcb_accumulator #(.TAPS(TAPS)) u_accumulator (
     .clk                    (clk),
-    .rst_n                  (core_rst_n),
+    .rst_n                  (accumulator_rst_n),
     .scan_en                (scan_en),
     .record_take            (record_take),
+    .record_window          (record_window),
     .row_record             (row_record),
     .generation_update      (generation_update),
     .generation_word        (generation_word),
@@ -495,6 +546,10 @@ module tcb_top (
     .pending                (pending),
     .claim_request          (claim_request),
     .claim_slot             (claim_slot),
+    .claim_word             (claim_word),
+    .claim_index            (claim_index),
+    .claim_bank             (claim_bank),
+    .claim_row              (claim_row),
     .claim_grant            (claim_grant),
     .result_load            (result_load),
     .result_slot            (result_slot),
@@ -508,11 +563,15 @@ module tcb_top (
   // Result stream
   tcb_result_stream #(.TAPS(TAPS)) u_result_stream (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (stream_rst_n),
     .scan_en        (scan_en),
     .pending        (pending),
     .claim_request  (claim_request),
     .claim_slot     (claim_slot),
+    .claim_word     (claim_word),
+    .claim_index    (claim_index),
+    .claim_bank     (claim_bank),
+    .claim_row      (claim_row),
     .claim_grant    (claim_grant),
     .result_load    (result_load),
     .result_slot    (result_slot),

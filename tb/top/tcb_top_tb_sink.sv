@@ -17,6 +17,9 @@ module tcb_top_tb_sink
   localparam int MAX_LINES = 1 << 16;
   localparam int SLOTS = 480;
   localparam int MAX_BEATS = 16;
+  // m_axis_tvalid is low from the fifth clk edge after rst_n falls: two synchronizer
+  // stages and two reset stages to the east column, then the output register.
+  localparam int RESET_QUIET = 5;
 
   logic [63:0] lines [MAX_LINES];
   int          result_count;
@@ -208,7 +211,7 @@ module tcb_top_tb_sink
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_age <= reset_age + 1;
-      if (reset_age >= 3 && tvalid) begin
+      if (reset_age >= RESET_QUIET && tvalid) begin
         fail("m_axis_tvalid high in core reset");
       end
       if (count > 0) begin
