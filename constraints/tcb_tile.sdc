@@ -17,12 +17,15 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_load 3.0 [all_outputs]
 
 # Port budgets
-# Every tile input and output is registered inside the tile, so 70% of the period
-# is left to the top and 30% (267 ps at 1.125 GHz) to the path between the pin
-# and the tile's port register.
+# Every tile input and output is registered inside the tile. Broadcast, reset and
+# scan come across the die from the top, so 70% of the period is left outside and
+# 30% (267 ps at 1.125 GHz) inside. A chain link joins the port registers of two
+# tiles across a channel of at most 12 um, so each tile takes 40% of the period
+# (356 ps) and the channel keeps the rest.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set outside [expr {0.7 * $clk_period}]
+set chain_outside [expr {0.6 * $clk_period}]
 
 # Every tile input is driven straight from a register, in the top or in the
 # neighbouring tile, so the earliest change is that register's clock-to-output:
@@ -35,9 +38,9 @@ set_input_delay {*}$core -max $outside [get_ports {bc_* rst_n}]
 set_input_delay {*}$core -min $earliest [get_ports {bc_* rst_n}]
 
 # Context and record chains
-set_input_delay {*}$core -max $outside [get_ports {ctx_in* res_in*}]
+set_input_delay {*}$core -max $chain_outside [get_ports {ctx_in* res_in*}]
 set_input_delay {*}$core -min $earliest [get_ports {ctx_in* res_in*}]
-set_output_delay {*}$core -max $outside [get_ports {ctx_out* res_out*}]
+set_output_delay {*}$core -max $chain_outside [get_ports {ctx_out* res_out*}]
 set_output_delay {*}$core -min 0 [get_ports {ctx_out* res_out*}]
 
 # Scan chains through the row of tiles

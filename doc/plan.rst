@@ -321,6 +321,17 @@ shifts each row's four records out before the next load. The first tile of a row
 zeros at ``res_in``, so a row that has been shifted four times holds only invalid
 records, and a tile whose context was invalid loads nothing.
 
+The three rows end about 260 um apart on the east side of the array, and their records
+meet in one 696-bit register in the accumulator. That capture is timed over two cycles.
+A row's records leave one every second cycle, so the last tile's ``res_out`` holds a
+record over the cycle of its ``record_take`` and the next one, and the broadcast sends a
+``record_window`` per row that is high over the same two cycles and selects the row.
+Only the capture register's clock gate follows the one-cycle take strobe. For example,
+the take of row 1 in cycle 100 has ``res_out`` of tile 7 and ``record_window[1]`` steady
+in cycles 100 and 101, and the record is captured at the end of cycle 101. The
+accumulator asserts this in simulation, and the SDC gives the paths from the rows'
+``res_out`` and from ``record_window`` to the capture register a multicycle of two.
+
 The chain stages sit behind their own clock gate, which the shift strobes and the
 record load open, so a tile with no enabled slot still passes its neighbours'
 contexts and records. The datapath sits behind a second gate, open from a
@@ -372,7 +383,9 @@ The accumulator store has two banks of four 256x256 macros, each a 1,024-bit row
 slot. Slots 0 to 239 (tiles 0 to 5) use bank 0 and slots 240 to 479 bank 1, at row
 ``slot mod 240``. Sum ``m`` sits in bits ``20m + 19 : 20m``. Each bank takes at most one
 record every second cycle: a read, the add and a 1,024-bit write, with registers after
-the read and before the write.
+the read and before the write. The write register holds each raw 20-bit total and
+whether it overflowed, and the saturation lies between it and the macros, so the add
+stage is the 21-bit add alone.
 
 For each valid record whose generation is current:
 
@@ -416,9 +429,29 @@ Resets
 
 ``rst_n`` and ``presetn`` are asynchronous inputs. Each is synchronized in its own domain
 and then used as a synchronous reset, because no ASAP7 scan flip-flop has an
-asynchronous reset. The tiles get the core reset through one register stage per row.
-``rst_n`` is also synchronized into the ``pclk`` domain, where it marks the core as not
-ready.
+asynchronous reset. ``rst_n`` is also synchronized into the ``pclk`` domain, where it
+marks the core as not ready.
+
+The core reset synchronizer sits at the clock entry. The sample input and the register
+block beside it take its output directly, so the port timing after a reset is set by the
+synchronizer alone. Every other unit takes its own registered copy, and no reset net
+crosses the die in one cycle:
+
+=================================  ===================================  ==============
+Units                              Reset                                Stages after
+                                                                        synchronizer
+=================================  ===================================  ==============
+``tcb_ingest``, ``tcb_regs``       synchronizer output                  0
+scheduler, code fetch, broadcast   one copy each                        1
+tiles                              one copy per tile row                1
+accumulator, result stream         one copy each, behind a stage at     2
+                                   the tile array
+=================================  ===================================  ==============
+
+The copies carry a keep attribute, because synthesis would otherwise merge registers
+with the same input. Units leave reset up to two cycles apart. That is harmless, because
+no unit acts on another's output within a few cycles of a reset: a round needs a whole
+chunk, and an APB access needs its handshake.
 
 Clocks, modes and names
 -----------------------
@@ -453,6 +486,18 @@ the bank. The tile's own tree is part of that latency. The ``clk`` port register
 the west and east edges are fed from one matched pair of branches and kept within
 25 ps of their mean at SS and FF.
 
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+Every tile port is registered inside the tile, and its budget counts from the mean
+clock arrival at the tile's registers. Broadcast, reset and scan come across the die
+from the top, so the tile keeps 30% of the period (267 ps) between the pin and its
+register and leaves 70% outside. A chain link joins the port registers of two
+neighbouring tiles across a channel of at most 12 um. There each tile keeps 40% of the
+period (356 ps), and the channel has the remaining 177 ps less the uncertainty. With
+30% on the chains too, the tile's first routed trial missed by 36 ps on ``ctx_out``,
+where hold buffers that the fast corner asked for cost 130 ps at SS.
+
 Floorplan
 ---------
 
@@ -482,6 +527,12 @@ Power
 The static IR-drop limit of 3% per rail is shared out as 1% inside the tile and 2% at
 the top, because the drops add. For analysis the macros take 5 mW (256x256), 3 mW
 (256x128) and 1.5 mW (256x64 and 64x64).
+
+The bank is fed from a flip-chip bump array above it, at 100 um pitch with VDD and VSS
+bumps in a checkerboard, which gives 11 VDD and 10 VSS bumps over the die. Each bump's
+16 um pad lands on the M9 straps of its net below it, so the analysis feeds each rail at
+those strap points under the pad and nowhere else. The tile is fed through its M6 strap
+pins from the top's grid, so its own analysis feeds it at those pins.
 
 The standard-cell power targets compare three bench runs at 81.84 Msps: full load
 (480 slots), quarter load (10 slots a tile) and idle (samples running, no slot

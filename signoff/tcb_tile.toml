@@ -22,15 +22,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location in the flow"
 
-# Port budgets of the tile: its ports are registered inside, and 70% of the
-# period is left to the top and the neighbouring tiles.
+# Port budgets of the tile: its ports are registered inside. The chains leave 60%
+# of the period to the channel and the neighbouring tile, and broadcast, reset and
+# scan leave 70% to the top.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.025, 0.6222]
-output_ns = [0.0, 0.6222]
+input_ns = [0.025, 0.5333]
+output_ns = [0.0, 0.5333]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3
+
+[[timing.port]]
+name = "bc_*"
+modes = ["func"]
+input_ns = [0.025, 0.6222]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.025, 0.6222]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.025, 0.6222]
+output_ns = [0.0, 0.6222]
 
 [[timing.port]]
 name = "*"

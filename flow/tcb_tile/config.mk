@@ -57,4 +57,4 @@ export POST_GLOBAL_PLACE_TCL = $(TCB_ROOT)/flow/common/scan_stitch.tcl
 export PRE_CTS_TCL = $(TCB_ROOT)/flow/common/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TCB_ROOT)/flow/common/cts_post.tcl
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 8
