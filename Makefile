@@ -6,7 +6,8 @@ SIGNOFF ?= signoff
 
 LEVELS := tcb_tile tcb_top
 
-.PHONY: all test ci function mutants coverage model-selftest signoff clean early-all early-tcb_tile early-tcb_top
+.PHONY: all test test-steps ci function mutants coverage model-selftest signoff signoff-tcb_tile signoff-tcb_top \
+  clean early-all early-tcb_tile early-tcb_top
 
 all: test
 
@@ -45,8 +46,29 @@ early-tcb_tile: flow-tcb_tile-place
 early-tcb_top: flow-tcb_top-synth
 	$(SIGNOFF) run signoff/tcb_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(JOBS) --out build/signoff-early/tcb_top
 
+# Full sign-off: both levels to GDS, the sign-off command at each, then the
+# project's own checks on the results. Every part runs, and the target fails if
+# any part did.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-tcb_tile || status=1; \
+	$(MAKE) --no-print-directory signoff-tcb_top || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
+
+signoff-tcb_tile: flow-tcb_tile-finish
+	$(SIGNOFF) run signoff/tcb_tile.toml -j $(JOBS) --out build/signoff/tcb_tile
+
+signoff-tcb_top: flow-tcb_top-finish
+	$(SIGNOFF) run signoff/tcb_top.toml -j $(JOBS) --out build/signoff/tcb_top
+
 # Test command of the README and CI
-test: model-selftest function mutants early-all check-floorplan-tcb_tile
+# The top's synthesis here reads the tile's views from its placed database, so
+# that the test needs no routed tile.
+test:
+	$(MAKE) --no-print-directory test-steps TILE_VIEW_STAGE=place
+
+test-steps: model-selftest function mutants coverage early-all check-floorplan-tcb_tile
 
 ci: test
 

@@ -57,7 +57,11 @@ export SCAN_CHAINS = clk {4 5 6} pclk {7}
 export POST_GLOBAL_PLACE_TCL = $(TCB_ROOT)/flow/common/scan_stitch.tcl
 
 # Clock tree and repair
-export PRE_CTS_TCL = $(TCB_ROOT)/flow/common/cts_pre.tcl
+export PRE_CTS_TCL = $(TCB_ROOT)/flow/tcb_top/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(TCB_ROOT)/flow/common/cts_post.tcl
+export POST_CTS_TCL = $(TCB_ROOT)/flow/tcb_top/cts_post.tcl
 export HOLD_SLACK_MARGIN = 15
+
+# Finish
+export PRE_FINAL_REPORT_TCL = $(TCB_ROOT)/flow/tcb_top/final_report.tcl
+export ADDITIONAL_GDS = $(TCB_ROOT)/build/flow/tcb_tile/results/asap7/tcb_tile/base/6_final.gds
