@@ -12,7 +12,8 @@
     "timescale": "1ns/1ps",
     "seconds": 2,
     "plusargs": ["+test=e1", "+test=l1c", "+test=epoch", "+test=nco", "+test=saturate",
-                 "+test=invalid", "+test=gaps", "+test=reset", "+test=round"]
+                 "+test=invalid", "+test=gaps", "+test=reset", "+test=round",
+                 "+test=full", "+test=quarter", "+test=idle"]
   },
   "spec": "doc/plan.rst",
   "model": "model/tcb_model.py",

@@ -17,6 +17,20 @@ PASS_CYCLES = 68
 RECORD_DELAY = 80
 RESET_CYCLES = 16
 
+# Load runs: the tile is tile 5, second from the west in row 1, with its neighbours 4, 6 and 7.
+# Row 1 gets its four context shifts 12 cycles apart, the first 51 cycles before bc_start (42
+# before a round's first pass, which is prepared once the chunk is in), and its four record
+# shifts from 92 cycles after bc_start. A round starts every chunk period.
+TILE = 5
+ROW_TILES = (4, 5, 6, 7)
+ROUND_CYCLES = 3519
+ROUND_LEAD = 42
+PASS_LEAD = 51
+TOP_CONTEXT_STEP = 12
+TOP_RECORD_OFFSET = 11
+LOAD_ROUNDS = 4
+WINDOW_ROUNDS = 3
+
 
 class Case:
     def __init__(self, context, beats, gap=PASS_CYCLES, reset=0, junk=0, context_offset=4,
@@ -29,6 +43,44 @@ class Case:
         self.context_offset = context_offset
         self.record_shifts = record_shifts
         self.record_offset = record_offset
+        self.context_step = 2
+        self.block = None
+        self.skipped = False
+        self.window_start = False
+        self.window_end = False
+        # Chained: what the west neighbour's stages hold, and inputs held between strobes
+        self.chained = False
+        self.west_contexts = []
+        self.west_record = 0
+
+    def top_timing(self, gap, lead, block):
+        """Strobes of row 1 as the top sends them."""
+        self.gap = gap
+        self.context_offset = gap - lead
+        self.context_step = TOP_CONTEXT_STEP
+        self.junk = 3
+        self.record_shifts = 4
+        self.record_offset = TOP_RECORD_OFFSET
+        self.block = block
+        self.chained = True
+        return self
+
+
+def disabled_context(slot, chunk):
+    """A disabled slot's context, from context words that were never written."""
+    context = model.unpack_context(0)
+    context["slot"] = slot
+    context["chunk"] = chunk
+    return context
+
+
+def skipped_case(gap):
+    """A pass that the top skips for this row: no beats, no strobes."""
+    case = Case(None, None, gap=gap, context_offset=gap - 4, record_shifts=1)
+    case.skipped = True
+    case.chained = True
+    case.block = 0
+    return case
 
 
 class Maker:
@@ -277,18 +329,122 @@ class Maker:
             cases.append(Case(context, beats, junk=self.rng.randrange(4)))
         return cases
 
+    # Load runs
+    def top_slot(self, epoch_round):
+        """State and configuration words as the top's load runs write them, with the code
+        epoch in round epoch_round."""
+        rng = self.rng
+        signal = rng.randrange(2)
+        rate = rng.randint(int(NOMINAL_RATE * 0.97), int(NOMINAL_RATE * 1.03))
+        rho = rng.getrandbits(32)
+        spacing = rng.randrange(8)
+        if signal:
+            config = model.pack_config(rho, rate, 1, spacing, rng.randint(1, 10222), rng.randint(0, 10223),
+                                       rng.randint(1, 10222), rng.randint(0, 10223))
+        else:
+            config = model.pack_config(rho, rate, 0, spacing, rng.randrange(24))
+        end = (12 * model.code_length(signal)) << 32
+        position = end - rng.randint(1, 256) * rate + rng.randrange(rate) - epoch_round * 256 * rate
+        chip, rest = divmod(position, 12 << 32)
+        twelfth, fraction = divmod(rest, 1 << 32)
+        state = model.pack_state(rng.getrandbits(32), fraction, chip, twelfth, rng.randrange(2), 0)
+        return state, config
 
-RUNS = ("e1", "l1c", "epoch", "nco", "saturate", "invalid", "gaps", "reset", "round")
+    def load_rounds(self, enabled):
+        """Rounds of the row at 81.84 Msps; enabled(tile, pass) says which slots take part.
+        The power window covers rounds 1 to 3."""
+        slots = {}
+        for tile in ROW_TILES:
+            for index in range(model.PASSES):
+                slots[tile, index] = self.top_slot(self.rng.randint(1, WINDOW_ROUNDS))
+        cases = []
+        west_context = 0
+        for round_index in range(LOAD_ROUNDS):
+            beats = self.noise()
+            for index in range(model.PASSES):
+                contexts = {}
+                records = {}
+                for tile in ROW_TILES:
+                    slot = model.PASSES * tile + index
+                    if not enabled(tile, index):
+                        contexts[tile] = disabled_context(slot, round_index)
+                        continue
+                    state, config = slots[tile, index]
+                    context = model.make_context(state, config, self.e1, self.legendre, slot=slot,
+                                                 chunk=round_index)
+                    record = model.tile_pass(context, beats, self.taps)
+                    slots[tile, index] = (model.written_back_state(record), config)
+                    contexts[tile] = context
+                    records[tile] = record
+                if index == 0:
+                    gap = 100 if round_index == 0 else ROUND_CYCLES - (model.PASSES - 1) * PASS_CYCLES
+                    case = Case(contexts[TILE], beats).top_timing(gap, ROUND_LEAD, round_index)
+                else:
+                    case = Case(contexts[TILE], beats).top_timing(PASS_CYCLES, PASS_LEAD, round_index)
+
+                # The farthest tile's context goes in first, so the stage takes the west
+                # neighbour's last context, then those of tiles 7 and 6, then its own.
+                case.west_contexts = [west_context, model.pack_context(contexts[7]),
+                                      model.pack_context(contexts[6])]
+                west_context = model.pack_context(contexts[4])
+                if 4 in records:
+                    case.west_record = model.pack_record(records[4], self.taps)
+                case.window_start = round_index == 1 and index == 0
+                cases.append(case)
+        end = skipped_case(ROUND_CYCLES - (model.PASSES - 1) * PASS_CYCLES)
+        end.window_end = True
+        cases.append(end)
+        return cases
+
+    def run_full(self):
+        return self.load_rounds(lambda tile, index: True)
+
+    def run_quarter(self):
+        return self.load_rounds(lambda tile, index: (index - 3 * tile) % model.PASSES < 10)
+
+    def run_idle(self):
+        """No slot is enabled, so the top skips every pass. A pass of one slot before the window
+        and one after it check that the tile sleeps and wakes."""
+        state, config = self.top_slot(1)
+        slot = model.PASSES * TILE
+        cases = []
+        for block, gap in enumerate((100, WINDOW_ROUNDS * ROUND_CYCLES)):
+            beats = self.noise()
+            context = model.make_context(state, config, self.e1, self.legendre, slot=slot, chunk=4 * block)
+            state = model.written_back_state(model.tile_pass(context, beats, self.taps))
+            case = Case(context, beats).top_timing(gap, ROUND_LEAD, block)
+            case.west_contexts = [model.pack_context(disabled_context(slot + offset, 4 * block))
+                                  for offset in (-model.PASSES, 2 * model.PASSES, model.PASSES)]
+            cases.append(case)
+            if block == 0:
+                case = skipped_case(ROUND_CYCLES)
+                case.window_start = True
+                cases.append(case)
+        cases[-1].window_end = True
+        return cases
+
+
+RUNS = ("e1", "l1c", "epoch", "nco", "saturate", "invalid", "gaps", "reset", "round",
+        "full", "quarter", "idle")
 
 
 def check_schedule(cases):
+    assert sum(case.window_start for case in cases) == sum(case.window_end for case in cases) <= 1
     for k, case in enumerate(cases):
         assert case.gap >= PASS_CYCLES
-        assert 1 <= case.context_offset
+        assert 0 <= case.block < 64
+        if case.window_end:
+            assert any(earlier.window_start for earlier in cases[:k])
+        if case.skipped:
+            continue
+        lead = case.gap - case.context_offset
+        assert 4 + case.context_step * case.junk <= lead <= min(case.gap - 1, 255), \
+            f"context shifts of pass {k}"
+        assert 2 <= case.context_step <= 15
         assert 0 <= case.junk <= 3 and 1 <= case.record_shifts <= 4
+        assert not case.chained or len(case.west_contexts) == case.junk
         if k + 1 < len(cases):
             later = cases[k + 1]
-            assert later.context_offset + 2 * later.junk <= later.gap - 4, f"context shifts of pass {k + 1}"
             last_shift = RECORD_DELAY + 1 + case.record_offset + 2 * (case.record_shifts - 1)
             assert last_shift <= later.gap + RECORD_DELAY - 2, f"record shifts of pass {k}"
         if case.reset:
@@ -301,10 +457,16 @@ def check_schedule(cases):
 def schedule_word(case):
     return (case.gap
             | case.reset << 16
-            | case.context_offset << 24
+            | (case.gap - case.context_offset) << 24
             | case.junk << 32
             | case.record_shifts << 36
             | case.record_offset << 40
+            | case.context_step << 48
+            | case.block << 52
+            | case.chained << 58
+            | case.skipped << 59
+            | case.window_start << 60
+            | case.window_end << 61
             | 1 << 63)
 
 
@@ -328,19 +490,35 @@ def main():
     record_width = model.record_bits(args.taps)
     for name in RUNS:
         cases = getattr(maker, "run_" + name)()
+        blocks = []
+        for case in cases:
+            if case.skipped:
+                continue
+            if case.block is None:
+                case.block = len(blocks)
+            if case.block == len(blocks):
+                blocks.append(case.beats)
+            assert blocks[case.block] == case.beats
         check_schedule(cases)
         records = []
         for case in cases:
-            if case.context["valid"] and not case.reset:
+            if case.skipped:
+                records.append(0)
+            elif case.context["valid"] and not case.reset:
                 record = model.tile_pass(case.context, case.beats, args.taps)
                 records.append(model.pack_record(record, args.taps))
             else:
                 records.append(0)
         base = os.path.join(args.out, name)
+        contexts = [0 if case.skipped else model.pack_context(case.context) for case in cases]
         write_hex(base + "_schedule.hex", 64, [schedule_word(case) for case in cases])
-        write_hex(base + "_context.hex", model.CONTEXT_BITS, [model.pack_context(case.context) for case in cases])
-        write_hex(base + "_beats.hex", 32, [beat for case in cases for beat in case.beats])
+        write_hex(base + "_context.hex", model.CONTEXT_BITS, contexts)
+        write_hex(base + "_beats.hex", 32, [beat for block in blocks for beat in block])
         write_hex(base + "_record.hex", record_width, records)
+        if any(case.chained for case in cases):
+            write_hex(base + "_west_context.hex", model.CONTEXT_BITS,
+                      [value for case in cases for value in case.west_contexts])
+            write_hex(base + "_west_record.hex", record_width, [case.west_record for case in cases])
         print(f"{name}: {len(cases)} passes")
     return 0
 

@@ -2,6 +2,10 @@
 include = "signoff/tcb_tile.limits.toml"
 design = "designs/tcb_tile.json"
 
+# Bench run for power: full, quarter or idle, as the top's run of the same name
+[vars]
+workload = "full"
+
 [files]
 synth = "build/flow/tcb_tile/results/asap7/tcb_tile/base/1_2_yosys.v"
 odb = "build/flow/tcb_tile/results/asap7/tcb_tile/base/6_final.odb"
@@ -14,6 +18,11 @@ sdc = ["constraints/tcb_tile_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/tcb_tile_shift.sdc"]
+
+[power]
+workload = "test=$workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 
 # Scan flops and their stitching come from the flow, after synthesis.
 [[inserted]]
@@ -34,12 +43,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3
 
 [[timing.port]]
-name = "bc_*"
-modes = ["func"]
-input_ns = [0.025, 0.6222]
-
-[[timing.port]]
-name = "rst_n"
+name = ["bc_*", "rst_n"]
 modes = ["func"]
 input_ns = [0.025, 0.6222]
 
@@ -52,7 +56,18 @@ output_ns = [0.0, 0.6222]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.025, 3.5]
-output_ns = [0.0, 3.5]
+input_ns = [0.025, 3.0]
+output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3
+
+[[timing.port]]
+name = ["bc_*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.025, 3.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.025, 3.5]
+output_ns = [0.0, 3.5]

@@ -12,11 +12,15 @@ module tcb_tile_tb;
   localparam int RESET_CYCLES = 16;
   localparam int SHIFT_LATENCY = 2;
   localparam int BEATS = 64;
-  localparam int MAX_PASSES = 64;
+  localparam int MAX_PASSES = 192;
+  localparam int MAX_BLOCKS = 64;
   localparam int MAX_SHIFTS = 5 * MAX_PASSES;
   localparam int MAX_CYCLES = 16384;
   // Offsets of the first pass count from this cycle, after the initial reset
   localparam int FIRST_REFERENCE = 24;
+  // The power window opens and closes this many cycles before a pass's bc_start, ahead of
+  // its context shifts.
+  localparam int WINDOW_LEAD = 64;
   localparam int MAX_MESSAGES = 40;
   localparam int WATCHDOG_CYCLES = 20000;
 
@@ -77,14 +81,20 @@ module tcb_tile_tb;
   // Vectors
   logic [63:0]             schedule [MAX_PASSES];
   logic [CONTEXT_BITS-1:0] contexts [MAX_PASSES];
-  logic [31:0]             beats    [BEATS * MAX_PASSES];
+  logic [31:0]             beats    [BEATS * MAX_BLOCKS];
   logic [RECORD_BITS-1:0]  records  [MAX_PASSES];
+
+  // Chained runs: the west neighbour's stages as the top leaves them
+  logic [CONTEXT_BITS-1:0] west_contexts [3 * MAX_PASSES];
+  logic [RECORD_BITS-1:0]  west_records  [MAX_PASSES];
 
   string test_name;
   int    passes;
+  bit    chained;
 
   // Timeline, one entry a cycle
   int                      pass_start    [MAX_PASSES];
+  int                      pass_block    [MAX_PASSES];
   int                      beat_pass     [MAX_CYCLES];
   int                      load_pass     [MAX_CYCLES];
   int                      context_shift [MAX_CYCLES];
@@ -93,6 +103,8 @@ module tcb_tile_tb;
   bit                      skip_check    [MAX_CYCLES];
   logic [CHAIN_BITS-1:0]   shift_value   [2][MAX_SHIFTS];
   int                      end_cycle;
+  int                      window_start;
+  int                      window_end;
 
   // Expected chain stages
   logic [CHAIN_BITS-1:0]   stage_now     [2];
@@ -196,8 +208,10 @@ module tcb_tile_tb;
   task automatic plan();
     int reference;
     int shifts [2];
-    int previous_reset;
-    previous_reset = 0;
+    int west_context;
+    window_start = -1;
+    window_end = -1;
+    west_context = 0;
     for (int n = 0; n < MAX_CYCLES; n++) begin
       beat_pass[n] = -1;
       load_pass[n] = -1;
@@ -212,30 +226,51 @@ module tcb_tile_tb;
     for (int k = 0; k < passes; k++) begin
       int gap;
       int reset_offset;
-      int context_offset;
+      int context_lead;
       int junk;
       int record_count;
       int record_offset;
+      int context_step;
       int start;
       gap = field(schedule[k], 0, 16);
       reset_offset = field(schedule[k], 16, 8);
-      context_offset = field(schedule[k], 24, 8);
+      context_lead = field(schedule[k], 24, 8);
       junk = field(schedule[k], 32, 4);
       record_count = field(schedule[k], 36, 4);
       record_offset = field(schedule[k], 40, 8);
+      context_step = field(schedule[k], 48, 4);
       start = reference + gap;
       pass_start[k] = start;
+      pass_block[k] = field(schedule[k], 52, 6);
       if (start + RECORD_DELAY + 2 * BEATS >= MAX_CYCLES) begin
         fail($sformatf("%s: schedule runs past %0d cycles", test_name, MAX_CYCLES));
         return;
       end
+      if (schedule[k][60]) begin
+        window_start = start - WINDOW_LEAD;
+      end
+      if (schedule[k][61]) begin
+        window_end = start - WINDOW_LEAD;
+      end
+
+      // A skipped pass sends nothing to the row
+      if (schedule[k][59]) begin
+        reference = start;
+        continue;
+      end
 
       for (int j = 0; j <= junk; j++) begin
         int at;
-        at = reference + context_offset + 2 * j;
+        at = start - context_lead + context_step * j;
         context_shift[at] = shifts[CONTEXT_LINK];
-        shift_value[CONTEXT_LINK][shifts[CONTEXT_LINK]] = j == junk ? CHAIN_BITS'(contexts[k])
-                                                                    : random_bits(CONTEXT_BITS);
+        if (j == junk) begin
+          shift_value[CONTEXT_LINK][shifts[CONTEXT_LINK]] = CHAIN_BITS'(contexts[k]);
+        end else if (chained) begin
+          shift_value[CONTEXT_LINK][shifts[CONTEXT_LINK]] = CHAIN_BITS'(west_contexts[west_context]);
+          west_context++;
+        end else begin
+          shift_value[CONTEXT_LINK][shifts[CONTEXT_LINK]] = random_bits(CONTEXT_BITS);
+        end
         shifts[CONTEXT_LINK]++;
       end
 
@@ -256,15 +291,32 @@ module tcb_tile_tb;
         load_pass[start + RECORD_DELAY + 1] = k;
       end
 
+      // In a row the west neighbour hands on its own record, if any, and then the zeros that
+      // the row's first tile takes in.
       for (int j = 0; j < record_count; j++) begin
         int at;
         at = start + RECORD_DELAY + 1 + record_offset + 2 * j;
         record_shift[at] = shifts[RECORD_LINK];
-        shift_value[RECORD_LINK][shifts[RECORD_LINK]] = random_bits(RECORD_BITS);
+        if (!chained) begin
+          shift_value[RECORD_LINK][shifts[RECORD_LINK]] = random_bits(RECORD_BITS);
+        end else if (j == 0) begin
+          shift_value[RECORD_LINK][shifts[RECORD_LINK]] = CHAIN_BITS'(west_records[k]);
+        end else begin
+          shift_value[RECORD_LINK][shifts[RECORD_LINK]] = '0;
+        end
         shifts[RECORD_LINK]++;
         end_cycle = at + 4;
       end
       reference = start;
+    end
+
+    if (window_start >= 0 || window_end >= 0) begin
+      if (window_start <= RESET_CYCLES || window_end <= window_start) begin
+        fail($sformatf("%s: power window from cycle %0d to %0d", test_name, window_start, window_end));
+      end
+      if (end_cycle < window_end + WINDOW_LEAD) begin
+        end_cycle = window_end + WINDOW_LEAD;
+      end
     end
 
     // A reset drops the shifts that would land while it acts
@@ -296,7 +348,7 @@ module tcb_tile_tb;
       contexts[k] = '0;
       records[k] = '0;
     end
-    for (int i = 0; i < BEATS * MAX_PASSES; i++) begin
+    for (int i = 0; i < BEATS * MAX_BLOCKS; i++) begin
       beats[i] = '0;
     end
     $readmemh({base, "_schedule.hex"}, schedule);
@@ -306,6 +358,19 @@ module tcb_tile_tb;
     passes = 0;
     while (passes < MAX_PASSES && schedule[passes][63]) begin
       passes++;
+    end
+
+    chained = schedule[0][58];
+    if (chained) begin
+      handle = $fopen({base, "_west_record.hex"}, "r");
+      if (handle == 0) begin
+        fail($sformatf("vectors %s_west_record.hex not found", base));
+        passes = 0;
+        return;
+      end
+      $fclose(handle);
+      $readmemh({base, "_west_context.hex"}, west_contexts);
+      $readmemh({base, "_west_record.hex"}, west_records);
     end
   endtask
 
@@ -371,16 +436,26 @@ module tcb_tile_tb;
         check_link(RECORD_LINK, cycle, CHAIN_BITS'(res_out));
       end
 
+      if (cycle == window_start) begin
+        $display("FIGURE window_start_ns %0.1f", $realtime);
+      end
+      if (cycle == window_end) begin
+        $display("FIGURE window_end_ns %0.1f", $realtime);
+      end
+
       // Inputs for this cycle
+      // A chained run holds every input between transfers, as the top's registers do.
       rst_n = !reset_low[cycle];
       if (beat_pass[cycle] >= 0) begin
         bc_valid = 1'b1;
         bc_start = cycle == pass_start[beat_pass[cycle]];
-        bc_data = beats[BEATS * beat_pass[cycle] + cycle - pass_start[beat_pass[cycle]]];
+        bc_data = beats[BEATS * pass_block[beat_pass[cycle]] + cycle - pass_start[beat_pass[cycle]]];
       end else begin
         bc_valid = 1'b0;
         bc_start = 1'b0;
-        bc_data = $urandom;
+        if (!chained) begin
+          bc_data = $urandom;
+        end
       end
 
       bc_ctx_shift = context_shift[cycle] >= 0;
@@ -390,7 +465,7 @@ module tcb_tile_tb;
         stage_moving[CONTEXT_LINK] = 1'b1;
         stage_shifted[CONTEXT_LINK] = cycle;
         context_held = cycle;
-      end else if (cycle != context_held + 1) begin
+      end else if (!chained && cycle != context_held + 1) begin
         filler = random_bits(CONTEXT_BITS);
         ctx_in = filler[CONTEXT_BITS-1:0];
       end
@@ -402,7 +477,7 @@ module tcb_tile_tb;
         stage_moving[RECORD_LINK] = 1'b1;
         stage_shifted[RECORD_LINK] = cycle;
         record_held = cycle;
-      end else if (cycle != record_held + 1) begin
+      end else if (!chained && cycle != record_held + 1) begin
         filler = random_bits(RECORD_BITS);
         res_in = filler[RECORD_BITS-1:0];
       end
