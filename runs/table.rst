@@ -12,6 +12,8 @@ tile route 3 (03)      global route        -33.0     -33.0         0 endpoints  
 tile routed (05)       detailed route      -36.6     -141.0        7 endpoints  0          0      30,067 cells before route
 top place (04)         detailed placement  -375.7    -314,354      --           --         --     61,167 cells synthesized
 top place 2 (06)       detailed placement  -261.8    -33,800       -14.1 ps     --         --     64,928 cells placed
+tile GDS 1 (07)        GDS, sign-off       +27.8     0             -40.0 shift  0          0      25,429 cells synthesized
+tile GDS 2 (07)        GDS, sign-off       +25.8     0             +5.2         0          0      28,351 cells placed
 =====================  ==================  ========  ============  ===========  =========  =====  =========================
 
 Setup figures are at SS with the 5% derates and 30 ps of uncertainty. Before the

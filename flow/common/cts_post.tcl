@@ -6,6 +6,11 @@ set ::clock_tree_built 1
 read_sdc $::env(TCB_SDC)
 unset_case_analysis [get_ports scan_en]
 
+# The functional SDC takes the scan ports out of timing. The flow times them, so
+# that the shift paths from and to the ports get their hold repair.
+unset_path_exceptions -from [get_ports scan_in*]
+unset_path_exceptions -to [get_ports scan_out*]
+
 # scan_en changes only in scan shift, whose clock is 5 ns, so in the flow its
 # paths get the shift period (five functional cycles) for setup and keep their
 # hold check. Sign-off times them in the shift mode.

@@ -123,3 +123,39 @@ foreach {clock chains} $::env(SCAN_CHAINS) {
   }
 }
 close $report
+
+# Port buffers
+# The scan ports were still free when the flow buffered the other ports, so each
+# gets its buffer here, next to its pin: the port's net keeps the port and the
+# buffer, and the chain moves to a new net on the other side.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match scan_in* $name] && ![string match scan_out* $name]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set suffix [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block $port_buffer "${suffix}_port_buffer"]
+  set inner [odb::dbNet_create $block "${suffix}_port_net"]
+  if {[string match scan_in* $name]} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "Scan: buffer on $name"
+}
