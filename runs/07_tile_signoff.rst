@@ -65,3 +65,12 @@ Cells, utilization          25,429 synthesized, 63.2% of the core placed
 ==========================  =========================================
 
 .. image:: tile_routed.png
+
+With the stale row removed, the full run on commit e5b4a3f gives::
+
+    SIGNOFF PASS tcb_tile: 27 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, goals, faults
+
+The project's own checks on the same database: the scan shift simulation passes on
+all four chains (823 and 824 flops), the SLVT share is 12.5% and 98.2% of the flops
+sit behind clock gates, and the start utilization is 57.3% (58% planned).
