@@ -21,6 +21,7 @@
     "rtl/tile/tile_wipeoff.sv",
     "rtl/top/tcb_top_pkg.sv",
     "rtl/top/tcb_accumulator.sv",
+    "rtl/top/tcb_accumulator_add.sv",
     "rtl/top/tcb_apb.sv",
     "rtl/top/tcb_broadcast.sv",
     "rtl/top/tcb_code_fetch.sv",

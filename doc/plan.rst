@@ -404,6 +404,38 @@ For each valid record whose generation is current:
 The open and pending bits are core flip-flops, cleared by the core reset, so rows left
 in the macros from before a reset start nothing.
 
+The open, pending and generation bits of the 480 slots sit in fifteen groups of 32
+spread along the east column, so the accumulator judges a record in two registered
+steps, first inside each group and then across the groups. A record moves through the
+accumulator in the cycles below, counted from the one after its capture.
+
+=====  ===================================================================================
+Cycle  Work
+=====  ===================================================================================
+1      each group compares the record's generation with its copy and registers the
+       result, the open bit and whether the pending row would be dropped
+2      the ORs across the groups give the decision, the row read is issued, and the
+       record's fields move to the carry registers
+3      a drop clears the pending bit and sets the overrun flag, state return beat 0
+4      the add, state return beat 1 of a kept record
+5      the row write, or in cycle 6 when it meets a record read of its bank
+=====  ===================================================================================
+
+A record is judged on the flags as they stand in cycle 1. A claim of the row granted
+before then sends the result whole. The stream's claims of the slot are refused in
+cycles 1 to 3, and in cycle 4 after a drop, so a result is never both sent and counted
+as dropped. No row write of the same slot can fall into these cycles, because the
+slot's previous record was written long before this record's pass began. The row read
+goes out in cycle 2, ahead of the decision, for every valid record without the
+first-pass flag. The add ignores the row of a record that starts afresh, and a stale
+record never reaches the add. Such reads are rare and only hold a claim back by a cycle.
+
+Each 20-bit add is a carry select over bits 6:0, 13:7 and 19:14, in a module of its own
+that synthesis keeps as a level of hierarchy. ABC maps the flattened top in one run and
+trades every path up to the slowest one it sees for area, which made the add a ripple
+chain of about 600 ps at SS whatever its form in the RTL. Mapped on its own, the add
+takes about 400 ps at SS before wiring.
+
 The result stream sends each pending row as one result of ``1 + ceil(20 (4 TAPS + 4) / 64)``
 beats (13 with eight taps), with the header first. The row stops being pending when the
 stream reads it. Results of different slots leave in any order. The result stream

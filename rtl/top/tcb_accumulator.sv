@@ -1,11 +1,12 @@
 // Accumulator store: tile records into 20-bit saturating accumulators, one 1,024-bit row a slot.
 // A record taken from the end of a row chain is judged against the local generation copy
 // and the slot flags, returned to the scheduler as its state word, and for a current
-// generation added into its slot's row by a read, an add stage and a write, with registers
-// after the read and before the write. The write register holds the raw 20-bit totals with
-// an overflow bit each, and the saturation sits between it and the macros. The result stream
-// claims pending rows through the same bank ports, in cycles that the record pipeline leaves
-// free.
+// generation added into its slot's row by a read, an add stage and a write. The flags are
+// selected in two registered steps, within each group of 32 slots and then across the
+// groups, and the row read goes out in the second step, ahead of the decision. The write
+// register holds the raw totals with an overflow bit each, and the saturation sits between
+// it and the macros. The result stream claims pending rows through the same bank ports, in
+// cycles that the record pipeline leaves free.
 module tcb_accumulator #(
   parameter  int TAPS        = 8,
   localparam int RECORD_BITS = tcb_top_pkg::record_bits(TAPS),
@@ -166,43 +167,56 @@ module tcb_accumulator #(
   assign record_twelfth    = record_q[REC_TWELFTH +: 4];
   assign record_sums       = record_q[REC_SUMS +: SUM_BITS * SUMS];
 
-  // Slot flags and generation copy
-  logic [SLOT_COUNT-1:0]       generation_copy;
-  logic [SLOT_COUNT-1:0]       open_flag;
-  logic [SLOT_COUNT-1:0]       overrun_flag;
+  // Overrun flags, for the claim
+  logic [SLOT_COUNT-1:0] overrun_flag;
 
-  // Select stage: the record's flags through the registered decode
-  logic [SLOT_WORDS-1:0] word_generation;
+  // Select stage, the cycle after the capture. Each group of 32 slots compares the
+  // record's generation with its copy and registers the result with the record's open bit
+  // and whether its pending row would be dropped (g_flags below). The record_index wires
+  // end at these registers, and the OR across the groups starts from them.
+  logic                  select_clk;
+  logic                  select_valid;
+  logic                  read_issue;
+  logic [SLOT_WORDS-1:0] word_current;
   logic [SLOT_WORDS-1:0] word_open;
-  logic [SLOT_WORDS-1:0] word_pending;
-  logic                  select_generation;
-  logic                  select_open;
-  logic                  select_pending;
-  logic                  select_current;
+  logic [SLOT_WORDS-1:0] word_drop;
 
-  always_comb begin
-    for (int g = 0; g < SLOT_WORDS; g++) begin
-      word_generation[g] = |(generation_copy[32 * g +: 32] & record_index);
-      word_open[g]       = |(open_flag[32 * g +: 32] & record_index);
-      word_pending[g]    = |(pending[32 * g +: 32] & record_index);
+  tcb_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (take_q),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+      read_issue   <= 1'b0;
+    end else begin
+      select_valid <= take_q;
+      read_issue   <= take_q & ~record_first;
     end
   end
 
-  assign select_generation = |(word_generation & record_word);
-  assign select_open       = |(word_open & record_word);
-  assign select_pending    = |(word_pending & record_word);
-  assign select_current    = select_generation == record_generation;
+  // Decision, formed in the second cycle after the capture
+  logic select_current;
+  logic select_open;
+  logic select_drop;
+
+  assign select_current = |word_current;
+  assign select_open    = |word_open;
+  assign select_drop    = |word_drop;
 
   // Decide stage. A record is judged on the flags as they stand in the cycle after its
-  // capture (two cycles after record_take); a claim of the row granted before that cycle
-  // sends the result, and claims of the slot are refused from then until the drop has
-  // cleared the pending bit.
+  // capture, and acts on them two cycles later. A claim of the row granted before that
+  // cycle sends the result, and claims of the slot are refused from then until the drop
+  // has cleared the pending bit. No row write can change the slot's flags in between,
+  // because the slot's previous record was written long before this record's pass began.
   logic decide_valid;
   logic decide_keep;
   logic decide_stale;
   logic decide_drop;
   logic decide_afresh;
-  logic read_needed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -210,13 +224,11 @@ module tcb_accumulator #(
       decide_keep  <= 1'b0;
       decide_stale <= 1'b0;
       decide_drop  <= 1'b0;
-      read_needed  <= 1'b0;
     end else begin
-      decide_valid <= take_q;
-      decide_keep  <= take_q & select_current;
-      decide_stale <= take_q & ~select_current;
-      decide_drop  <= take_q & select_current & select_pending;
-      read_needed  <= take_q & select_current & select_open & ~record_first;
+      decide_valid <= select_valid;
+      decide_keep  <= select_valid & select_current;
+      decide_stale <= select_valid & ~select_current;
+      decide_drop  <= select_valid & select_drop;
     end
   end
 
@@ -224,66 +236,80 @@ module tcb_accumulator #(
     decide_afresh <= record_first | ~select_open;
   end
 
-  // The row read is issued in the decide stage, from registered decisions only
+  // Row read, issued while the decision is formed, for every valid record that is not a
+  // first pass. The add ignores the row of a record that starts afresh, and a stale record
+  // never reaches the add.
   logic       read_bank;
   logic [7:0] read_row;
 
-  assign read_bank = record_bank;
-  assign read_row  = record_row;
+  assign read_bank  = record_bank;
+  assign read_row   = record_row;
 
-  // Record values held for the add stage, two cycles after the read, and for beat 1
+  // Record values held for the decide and add stages and the state return. The record
+  // register may take the next record at the end of the cycle in which the decision is
+  // formed, so the values are copied then, for every record.
   logic                  carry_clk;
   logic [SUMS-1:0][15:0] carry_sums;
   logic [15:0]           carry_chunk;
   logic [8:0]            carry_offset;
   logic                  carry_epoch;
-  logic [SUMS:0]         carry_afresh;
   logic                  carry_bank;
   logic [7:0]            carry_row;
   logic [8:0]            carry_slot;
+  logic [31:0]           carry_phase;
+  logic [31:0]           carry_fraction;
   logic [13:0]           carry_chip;
   logic [3:0]            carry_twelfth;
 
   tcb_clock_gate u_carry_gate (
     .clk         (clk),
-    .enable      (decide_keep),
+    .enable      (select_valid),
     .test_enable (scan_en),
     .gated_clk   (carry_clk)
   );
 
   always_ff @(posedge carry_clk) begin
-    carry_sums   <= record_sums;
-    carry_chunk  <= record_chunk;
-    carry_offset <= record_offset;
-    carry_epoch  <= record_epoch;
-    carry_bank    <= read_bank;
-    carry_row     <= read_row;
-    carry_slot    <= record_slot;
-    carry_chip    <= record_chip;
-    carry_twelfth <= record_twelfth;
+    carry_sums     <= record_sums;
+    carry_chunk    <= record_chunk;
+    carry_offset   <= record_offset;
+    carry_epoch    <= record_epoch;
+    carry_bank     <= read_bank;
+    carry_row      <= read_row;
+    carry_slot     <= record_slot;
+    carry_phase    <= record_phase;
+    carry_fraction <= record_fraction;
+    carry_chip     <= record_chip;
+    carry_twelfth  <= record_twelfth;
   end
 
-  // One copy of the afresh flag for each accumulator and one for the pass count. A single
-  // flop would drive the 736 operand gates of the add stage through a deep buffer tree,
-  // and Yosys would merge plain copies.
+  // One copy of the afresh flag for each accumulator and one for the pass count, taken in
+  // the decide stage of a kept record. A single flop would drive the 736 operand gates of
+  // the add stage through a deep buffer tree, and Yosys would merge plain copies.
+  logic          afresh_clk;
+  logic [SUMS:0] carry_afresh;
+
+  tcb_clock_gate u_afresh_gate (
+    .clk         (clk),
+    .enable      (decide_keep),
+    .test_enable (scan_en),
+    .gated_clk   (afresh_clk)
+  );
+
   for (genvar m = 0; m <= SUMS; m++) begin : g_afresh
     (* keep *)
-    always_ff @(posedge carry_clk) begin
+    always_ff @(posedge afresh_clk) begin
       carry_afresh[m] <= decide_afresh;
     end
   end
 
-  // Macro output and add stage valid bits
-  logic memory_valid;
+  // Add stage valid bit
   logic add_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      memory_valid <= 1'b0;
-      add_valid    <= 1'b0;
+      add_valid <= 1'b0;
     end else begin
-      memory_valid <= decide_keep;
-      add_valid    <= memory_valid;
+      add_valid <= decide_keep;
     end
   end
 
@@ -297,15 +323,14 @@ module tcb_accumulator #(
   logic                  add_passes_full;
   logic [15:0]           stored_passes;
 
-  always_comb begin
-    for (int m = 0; m < SUMS; m++) begin
-      logic signed [19:0] stored_sum;
-      logic signed [20:0] total;
-      stored_sum = row_read_q[20 * m +: 20] & {20{~carry_afresh[m]}};
-      total = 21'(stored_sum) + 21'(signed'(carry_sums[m]));
-      add_sums[m] = total[19:0];
-      add_overflow[m] = total[20] != total[19];
-    end
+  for (genvar m = 0; m < SUMS; m++) begin : g_add
+    tcb_accumulator_add u_add (
+      .row_total (row_read_q[20 * m +: 20]),
+      .afresh    (carry_afresh[m]),
+      .chunk_sum (carry_sums[m]),
+      .total     (add_sums[m]),
+      .overflow  (add_overflow[m])
+    );
   end
 
   assign stored_passes   = row_read_q[VECTOR_BITS +: 16] & {16{~carry_afresh[SUMS]}};
@@ -313,17 +338,19 @@ module tcb_accumulator #(
   assign add_passes_full = stored_passes == 16'hFFFF;
 
   // Write stage
-  logic                 write_clk;
-  logic [KEPT_BITS-1:0] write_q;
-  logic [SUMS-1:0]      write_overflow;
-  logic                 write_passes_full;
-  logic                 write_valid;
-  logic                 write_epoch;
-  logic                 write_bank;
-  logic [7:0]           write_row;
-  logic [8:0]           write_slot;
-  logic                 write_fire;
-  logic [1:0]           bank_read;
+  logic                  write_clk;
+  logic [KEPT_BITS-1:0]  write_q;
+  logic [SUMS-1:0]       write_overflow;
+  logic                  write_passes_full;
+  logic                  write_valid;
+  logic                  write_epoch;
+  logic                  write_bank;
+  logic [7:0]            write_row;
+  logic [8:0]            write_slot;
+  logic [SLOT_WORDS-1:0] write_word;
+  logic [31:0]           write_index;
+  logic                  write_fire;
+  logic [1:0]            bank_read;
 
   tcb_clock_gate u_write_gate (
     .clk         (clk),
@@ -340,6 +367,12 @@ module tcb_accumulator #(
     write_bank        <= carry_bank;
     write_row         <= carry_row;
     write_slot        <= carry_slot;
+    for (int g = 0; g < SLOT_WORDS; g++) begin
+      write_word[g] <= carry_slot[8:5] == 4'(g);
+    end
+    for (int i = 0; i < 32; i++) begin
+      write_index[i] <= carry_slot[4:0] == 5'(i);
+    end
   end
 
   // A write that meets a record read of its bank waits one cycle. Records three cycles
@@ -359,18 +392,21 @@ module tcb_accumulator #(
   logic [1:0] bank_write;
   logic [1:0] bank_claim;
 
-  // A record being selected or decided, or one that has just dropped its row's result,
-  // holds the claim off, so a claimed result is never also counted as dropped.
+  // A record from its select stage to its decide stage, or one that has just dropped its
+  // row's result, holds the claim off, so a claimed result is never also counted as
+  // dropped. The record register holds the next record from the decide stage on.
   logic       drop_q;
   logic [8:0] drop_slot_q;
 
-  assign claim_conflict = ((take_q | decide_valid) & record_slot == claim_slot) | (drop_q & drop_slot_q == claim_slot);
-  assign claim_grant    = claim_request & ~claim_conflict & ~read_needed
+  assign claim_conflict = ((take_q | select_valid) & record_slot == claim_slot)
+                        | (decide_valid & carry_slot == claim_slot)
+                        | (drop_q & drop_slot_q == claim_slot);
+  assign claim_grant    = claim_request & ~claim_conflict & ~read_issue
                         & ~(write_valid & write_bank == claim_bank);
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      bank_read[b]  = read_needed & read_bank == 1'(b);
+      bank_read[b]  = read_issue & read_bank == 1'(b);
       bank_write[b] = write_valid & write_bank == 1'(b) & ~bank_read[b];
       bank_claim[b] = claim_grant & claim_bank == 1'(b);
     end
@@ -446,7 +482,7 @@ module tcb_accumulator #(
       claim_issued    <= 1'b0;
       result_load     <= 1'b0;
     end else begin
-      row_read_issued <= read_needed | claim_grant;
+      row_read_issued <= read_issue | claim_grant;
       claim_issued    <= claim_grant;
       result_load     <= claim_issued;
     end
@@ -503,19 +539,21 @@ module tcb_accumulator #(
   end
 
   always_ff @(posedge clk) begin
-    drop_slot_q <= record_slot;
+    drop_slot_q <= carry_slot;
   end
 
-  // Write slot decoder, shared by the groups
-  logic [31:0] write_index;
+  // Drop slot decoder, shared by the groups. The write register holds its slot decoded.
+  logic [31:0] drop_index;
 
   always_comb begin
-    write_index = '0;
-    write_index[write_slot[4:0]] = 1'b1;
+    for (int i = 0; i < 32; i++) begin
+      drop_index[i] = carry_slot[4:0] == 5'(i);
+    end
   end
 
   for (genvar g = 0; g < SLOT_WORDS; g++) begin : g_flags
     logic        flag_reset;
+    logic        drop_here;
     logic        write_here;
     logic        claim_here;
     logic        flag_enable;
@@ -529,6 +567,11 @@ module tcb_accumulator #(
     logic        generation_enable;
     logic        generation_clk;
     logic [31:0] group_generation;
+    logic        group_generation_bit;
+    logic        group_current;
+    logic        group_word_current;
+    logic        group_word_open;
+    logic        group_word_drop;
 
     // Local copy of the reset; the group leaves reset one cycle after the core. Kept, or
     // Yosys merges the fifteen copies into one flop that drives every flag.
@@ -537,9 +580,10 @@ module tcb_accumulator #(
       flag_reset <= ~rst_n;
     end
 
-    assign write_here  = write_slot[8:5] == 4'(g);
+    assign drop_here   = carry_slot[8:5] == 4'(g);
+    assign write_here  = write_word[g];
     assign claim_here  = claim_word[g];
-    assign flag_enable = flag_reset | (decide_drop & record_word[g]) | (write_fire & write_here) | (claim_grant & claim_here);
+    assign flag_enable = flag_reset | (decide_drop & drop_here) | (write_fire & write_here) | (claim_grant & claim_here);
 
     tcb_clock_gate u_flag_gate (
       .clk         (clk),
@@ -548,7 +592,7 @@ module tcb_accumulator #(
       .gated_clk   (flag_clk)
     );
 
-    assign drop_bits  = {32{decide_drop & record_word[g]}} & record_index;
+    assign drop_bits  = {32{decide_drop & drop_here}} & drop_index;
     assign claim_bits = {32{claim_grant & claim_here}} & claim_index;
     assign write_bits = {32{write_fire & write_here}} & write_index;
 
@@ -565,7 +609,6 @@ module tcb_accumulator #(
     end
 
     assign pending[32 * g +: 32]      = group_pending;
-    assign open_flag[32 * g +: 32]    = group_open;
     assign overrun_flag[32 * g +: 32] = group_overrun;
 
     assign generation_enable = flag_reset | (generation_update & generation_word == 4'(g));
@@ -585,7 +628,19 @@ module tcb_accumulator #(
       end
     end
 
-    assign generation_copy[32 * g +: 32] = group_generation;
+    // The record's bits of this group, for the select stage
+    assign group_generation_bit = |(group_generation & record_index);
+    assign group_current        = group_generation_bit == record_generation;
+
+    always_ff @(posedge select_clk) begin
+      group_word_current <= record_word[g] & group_current;
+      group_word_open    <= record_word[g] & |(group_open & record_index);
+      group_word_drop    <= record_word[g] & group_current & |(group_pending & record_index);
+    end
+
+    assign word_current[g] = group_word_current;
+    assign word_open[g]    = group_word_open;
+    assign word_drop[g]    = group_word_drop;
   end
 
   always_ff @(posedge clk) begin
@@ -596,17 +651,30 @@ module tcb_accumulator #(
     end
   end
 
-  // State return: beat 0 from the decide stage, beat 1 of a kept record from the carry
-  // registers in the next cycle, since the next record may already be in record_q
+  // The later decision relies on these: no row write of a slot while its record is between
+  // the select and the decide stage, and no record taken in the cycle after a capture,
+  // since the carry registers copy the record register one cycle later
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(write_fire && ((select_valid && write_slot == record_slot)
+                               || (decide_valid && write_slot == carry_slot))))
+        else $error("row write of slot %0d during its record's select or decide stage", write_slot);
+      assert (!(take_any && take_q))
+        else $error("record taken in the cycle after a capture");
+    end
+  end
+
+  // State return: beat 0 from the decide stage, beat 1 of a kept record in the next cycle,
+  // both from the carry registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       return_valid <= 1'b0;
       return_drop  <= 1'b0;
       return_beat  <= 1'b0;
     end else begin
-      return_valid <= decide_valid | memory_valid;
+      return_valid <= decide_valid | add_valid;
       return_drop  <= decide_stale;
-      return_beat  <= ~decide_valid & memory_valid;
+      return_beat  <= ~decide_valid & add_valid;
     end
   end
 
@@ -614,8 +682,8 @@ module tcb_accumulator #(
 
   always_comb begin
     state_word = '0;
-    state_word[STATE_THETA +: 32]    = record_phase;
-    state_word[STATE_FRACTION +: 32] = record_fraction;
+    state_word[STATE_THETA +: 32]    = carry_phase;
+    state_word[STATE_FRACTION +: 32] = carry_fraction;
     state_word[STATE_CHIP +: 14]     = carry_chip;
     state_word[STATE_TWELFTH +: 4]   = carry_twelfth;
     state_word[STATE_FIRST]          = 1'b0;
@@ -624,7 +692,7 @@ module tcb_accumulator #(
 
   always_ff @(posedge clk) begin
     if (decide_valid) begin
-      return_slot <= record_slot;
+      return_slot <= carry_slot;
     end
     if (decide_valid) begin
       return_data <= state_word[63:0];

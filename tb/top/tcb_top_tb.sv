@@ -585,14 +585,26 @@ module tcb_top_tb;
 
   // State word of a slot that was just disabled. A slot still seen busy after
   // the write must have refused it; a refused write is repeated once the busy bit clears.
+  // A pass still busy STALE_CYCLES after a read of the word that followed the disable had
+  // its record judged after the disable, so the record is dropped without a write-back and
+  // the word reads the same once the busy bit clears. The margin covers the state return
+  // from the record's decision to the busy bit.
+  localparam int STALE_CYCLES = 48;
   int state_writes_refused = 0;
+  int stale_words_checked = 0;
 
   task automatic do_state_write(input step_t step);
     int slot;
     logic [15:0] busy_address;
     logic [31:0] data;
+    logic [31:0] word_first;
+    logic [31:0] word_last;
     logic error;
     logic busy_error;
+    logic read_error;
+    logic stale;
+    longint read_done;
+    longint busy_start;
     slot = (int'(step.address) - int'(ADDR_CONTEXT)) / 32;
     busy_address = ADDR_BUSY + 16'(4 * (slot / 32));
     apb_write(step.address, step.data, error);
@@ -602,12 +614,27 @@ module tcb_top_tb;
     end
     if (error) begin
       state_writes_refused++;
+      apb_close();
+      apb_read(step.address, word_first, read_error);
+      read_done = u_source.cycle;
+      stale = 1'b0;
       for (int k = 0; k < 100 && data[slot % 32]; k++) begin
         apb_close();
         repeat (20) @(posedge clk);
+        busy_start = u_source.cycle;
         apb_read(busy_address, data, busy_error);
+        if (data[slot % 32] && !read_error && busy_start >= read_done + STALE_CYCLES) stale = 1'b1;
       end
-      if (data[slot % 32]) fail($sformatf("slot %0d stays busy after its disable", slot));
+      if (data[slot % 32]) fail($sformatf("slot %0d stays busy word_last its disable", slot));
+      if (stale) begin
+        apb_close();
+        apb_read(step.address, word_last, read_error);
+        stale_words_checked++;
+        if (!read_error && word_last != word_first) begin
+          fail($sformatf("state word %04h of slot %0d changed from %h to %h by the record of a pass disabled in flight",
+                         step.address, slot, word_first, word_last));
+        end
+      end
       apb_write(step.address, step.data, error);
       if (error) fail($sformatf("state word %04h of idle slot %0d refused", step.address, slot));
     end
@@ -784,8 +811,8 @@ module tcb_top_tb;
     int total;
     u_sink.close_segment();
     total = errors + u_source.errors + u_sink.errors;
-    $display("NOTE: %0d program steps, %0d results checked, %0d dropped, %0d cut, %0d state writes refused",
-             step_count, u_sink.received, u_sink.dropped, u_sink.cut, state_writes_refused);
+    $display("NOTE: %0d program steps, %0d results checked, %0d dropped, %0d cut, %0d state writes refused, %0d stale words checked",
+             step_count, u_sink.received, u_sink.dropped, u_sink.cut, state_writes_refused, stale_words_checked);
     $display("NOTE: %0d waits started late", late_steps);
     $display("NOTE: run ends at %0.1f ns", $realtime);
     if (total == 0) $display("BENCH PASS");
