@@ -1,5 +1,6 @@
 # Top clock tree, before the builder
 source $::env(TCB_ROOT)/flow/common/cts_pre.tcl
+source $::env(TCB_ROOT)/flow/tcb_top/gate_clusters.tcl
 
 # SRAM clock pins leave the tree for now
 # On one macro tree with the tiles, the builder clocks the SRAMs well before the
