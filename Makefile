@@ -13,6 +13,7 @@ all: test
 
 -include Makefile.vectors
 -include Makefile.flow
+-include Makefile.checks
 
 # Function checks on RTL
 function: $(LEVELS:%=function-%)

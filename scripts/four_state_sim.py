@@ -87,7 +87,8 @@ def run_level(level, source_root, out_root, cycles):
 
     binary = os.path.join(work, f"{level}.vvp")
     compile_log = os.path.join(work, "compile.log")
-    command = ["iverilog", "-g2012", "-o", binary, "-s", BENCHES[level], *files, *models, icg_model, bench]
+    # The RTL's assertions run in the sign-off benches; Icarus lacks their $past.
+    command = ["iverilog", "-g2012", "-gno-assertions", "-o", binary, "-s", BENCHES[level], *files, *models, icg_model, bench]
     started = time.monotonic()
     result = subprocess.run(command, capture_output=True, text=True)
     compile_seconds = time.monotonic() - started
