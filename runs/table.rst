@@ -14,6 +14,7 @@ top place (04)         detailed placement  -375.7    -314,354      --           
 top place 2 (06)       detailed placement  -261.8    -33,800       -14.1 ps     --         --     64,928 cells placed
 tile GDS 1 (07)        GDS, sign-off       +27.8     0             -40.0 shift  0          0      25,429 cells synthesized
 tile GDS 2 (07)        GDS, sign-off       +25.8     0             +5.2         0          0      28,351 cells placed
+top place 3 (08)       detailed placement  -37.7     -968          -23.1 ps     --         --     60,642 cells synthesized
 =====================  ==================  ========  ============  ===========  =========  =====  =========================
 
 Setup figures are at SS with the 5% derates and 30 ps of uncertainty. Before the
