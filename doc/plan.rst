@@ -518,6 +518,15 @@ the bank. The tile's own tree is part of that latency. The ``clk`` port register
 the west and east edges are fed from one matched pair of branches and kept within
 25 ps of their mean at SS and FF.
 
+The flow builds the top's tree in three steps. Before the builder, every clock gate
+with more than 40 sinks is split into copies by location, so that each gate heads a
+small local tree, and the SRAM clock pins are taken off the net. The builder then runs
+with buffers every 80 um and without balancing against the tiles' own insertion delay,
+which in a trial padded every register by about 350 ps. After it, each SRAM clock pin
+gets a buffer of its own, fed from the nearest ungated tree net and delayed until it
+arrives with the mean of its unit's registers. The tile's tree gives 244 to 289 ps at
+SS, so the top has about 300 ps to the tile clock pins.
+
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
 
@@ -571,3 +580,10 @@ The standard-cell power targets compare three bench runs at 81.84 Msps: full loa
 enabled). Idle must be at most 15% and quarter load at most 40% of full load. The two
 clock gates of each tile and the skipped passes serve these targets. At least 90% of
 all flip-flops sit behind clock gates, and SLVT cells are at most 32% of all cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 87d69f6, the RTL that the tile's signed-off layout and the
+top's third placement and first routed layout are built from. A later RTL change needs a
+reason from a report, a review finding or a failing test, and names it in its commit.

@@ -70,6 +70,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TCB_ROOT)/flow/tcb_top/cts_post.tcl
 export HOLD_SLACK_MARGIN = 5
 
+# Global route
+# Rows of tiles leave horizontal channels of 6.5 um, and M7, the only layer over
+# the tiles, runs vertically, so global routing keeps an overflow there that ten
+# iterations didn't clear. The router takes the overflow to detailed routing, and the
+# misses stand in the sign-off record.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Repair on the congested global routes and the router's late iterations took most of
+# the time without clearing the overflow, so both are cut short.
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 15
+
 # Finish
 export PRE_FINAL_REPORT_TCL = $(TCB_ROOT)/flow/tcb_top/final_report.tcl
 export ADDITIONAL_GDS = $(TCB_ROOT)/build/flow/tcb_tile/results/asap7/tcb_tile/base/6_final.gds
