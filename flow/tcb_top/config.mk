@@ -79,6 +79,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step
 # Repair on the congested global routes and the router's late iterations took most of
 # the time without clearing the overflow, so both are cut short.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TCB_ROOT)/flow/tcb_top/pre_global_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 15
 
 # Finish

@@ -1,0 +1,24 @@
+# Clock nets without their non-default rule
+# With the overflow in the tile channels, the global router spent its rounds taking
+# the double-spaced rule off clock nets one batch at a time. It is taken off here at
+# once, so the router's iterations go to the overflow.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "Non-default rules cleared on $cleared nets"
+
+# The flow's incremental global routes after repair stop on the same overflow, so
+# they are given the router's allowance too.
+if {[info commands tcb_global_route] eq ""} {
+  rename global_route tcb_global_route
+  proc global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    tcb_global_route {*}$args
+  }
+}
