@@ -11,14 +11,3 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "Non-default rules cleared on $cleared nets"
 
-# The flow's incremental global routes after repair stop on the same overflow, so
-# they are given the router's allowance too.
-if {[info commands tcb_global_route] eq ""} {
-  rename global_route tcb_global_route
-  proc global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
-    }
-    tcb_global_route {*}$args
-  }
-}
