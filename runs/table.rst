@@ -15,9 +15,14 @@ top place 2 (06)       detailed placement  -261.8    -33,800       -14.1 ps     
 tile GDS 1 (07)        GDS, sign-off       +27.8     0             -40.0 shift  0          0      25,429 cells synthesized
 tile GDS 2 (07)        GDS, sign-off       +25.8     0             +5.2         0          0      28,351 cells placed
 top place 3 (08)       detailed placement  -37.7     -968          -23.1 ps     --         --     60,642 cells synthesized
+top tree (09)          clock tree          -363.8    --            -208.9 ps    --         --     12,702 hold buffers
+top route (09)         global route        -483.9    -27,329       -241.8 ps    35,341     --     --
 =====================  ==================  ========  ============  ===========  =========  =====  =========================
 
 Setup figures are at SS with the 5% derates and 30 ps of uncertainty. Before the
 clock tree they use ideal clocks and placement parasitics; the hold column counts
 endpoints that the fast corner reported. DRC is blank where no run reached detailed
 routing.
+
+The top's tree and route rows are the flow's own figures, which also time the scan
+ports; the worst setup path after the tree ends at ``scan_out[0]``.
