@@ -19,37 +19,40 @@ of the implementation runs.
 
 ## Status
 
-The design is not signed off. The RTL, the model and both benches are complete at full
-size and pass, and both levels have been placed on their designed floorplans. The top
-misses the clock after placement in its accumulator. The tile has been routed with no
-router violation in a trial run, but no level has reached GDS yet, so most sign-off
-checks have not run. The figures below come from the runs
-recorded in `runs/`, made on the sources of commits 9ce0f06 to f1f0b32, and the `signoff` rows on the latest commit;
-`signoff/pending` lists what is open.
+The tile is signed off: `signoff run signoff/tcb_tile.toml` gives `SIGNOFF PASS` on
+commit e5b4a3f (runs/07). The top is not signed off. Its RTL places within 5% of the
+period at SS (runs/08), and its clock tree and global route are recorded in runs/09. The
+global route keeps an overflow of 35,341 in the tile array, so the top has no routed
+layout, no GDS and no sign-off run yet; the fix lies in the floorplan (runs/09).
+`signoff/pending` lists every open item with its figure. The RTL is frozen at
+commit 87d69f6 (doc/plan.rst, "RTL freeze"). Figures name the run and the commit of
+their sources.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, tile | 888.9 ps at SS | placed: +39.4 ps; routed: -36.6 ps, on output ports | runs/02, runs/05 |
-| Core clock, top | 888.9 ps at SS | placed: -375.7 ps, then -261.8 ps after a first re-pipeline of the accumulator | runs/04, runs/06 |
+| Core clock, tile | 888.9 ps at SS | routed and extracted: +25.8 ps setup, +5.2 ps hold | runs/07, e5b4a3f |
+| Core clock, top, placed | within 44 ps (5%) | -37.7 ps, 25 endpoints | runs/08, 87d69f6 |
+| Core clock, top, routed | 888.9 ps at SS | not routed: the global route keeps an overflow of 35,341; -483.9 ps setup and -241.8 ps hold there, with the flow's constraints | runs/09, 87d69f6 |
 | Pass length (`slot_cycles`) | at most 68 | 68 | top bench, run `saturated` |
 | Input stalls at 81.84 Msps | 0 | 0 | top bench, run `full` |
-| SLVT share | at most 32% | tile 13.1%, top 7.8%, block 12.2% | `scripts/cell_shares.py` on the placed netlists |
-| Flops behind clock gates | at least 90% | tile 98.2%, top 95.3%, block 97.6% | `scripts/cell_shares.py` |
-| Tile start utilization | 58% | 64.2% in runs/02; outline grown to 58% in runs/03 | `scripts/utilization.py` |
-| Channels between tiles | at most 12 um | 10 and 10.8 um | top floorplan, runs/04 |
-| Top cells | 48,000 (1.5 x planned) | 61,167 synthesized; 64,928 placed | runs/04, runs/06 |
-| Insertion delay, skew | 595 ps, 100 ps | not measured: no clock tree at the top yet | |
-| Idle and quarter-load power | 15% and 40% of full | not measured: needs the routed netlists | |
-| Static IR drop | 1% tile, 2% top | not measured | |
+| SLVT share | at most 32% | tile 12.5%, top 4.6%, block 10.9% | `scripts/cell_shares.py` on the routed tile and the top's global route |
+| Flops behind clock gates | at least 90% | tile 98.2%, top 95.2%, block 97.5% | `scripts/cell_shares.py` |
+| Tile start utilization | 58% | 57.3% | `scripts/utilization.py`, runs/07 |
+| Static IR drop | 1% tile, 2% top | tile 0.38%, top not measured (no routed top) | `signoff`, runs/07 and runs/09 |
+| Top cells | 48,000 (1.5 x planned) | 60,642 synthesized | runs/08 |
+| Insertion delay, skew | 595 ps, 100 ps | estimated after the top's tree: about 760 to 950 ps to the tile registers, about 440 ps of spread; not measured on extracted parasitics | runs/09 |
+| Idle and quarter-load power | 15% and 40% of full | tile alone: 4.7% and 30.9% (9.95, 3.08 and 0.47 mW); block not measured (no routed top) | tile power runs on the routed tile |
 
 | `signoff` check | Tile | Top |
 | --- | --- | --- |
-| lock, design, bench | pass | pass |
-| coverage | pass (commit 9ce0f06) | pass (commit ed5d693, before the accumulator re-pipeline; not rerun) |
-| mutants | pass (29 of 30, 16 of 20) | pass |
-| `--early` (constraints, taps) | pass on the placed tile | pass on the placed top |
-| everything after routing | not run | not run |
+| full run | `SIGNOFF PASS` (e5b4a3f) | not run: no routed top |
+| coverage | 100% lines, 100% branches | 99.5% lines, 98.6% branches (87d69f6) |
+| mutants | 29 of 30, 16 of 20 | 26 of 30, 18 of 20 (87d69f6) |
 
+The project's own checks (`make checks`): the scan shift simulation passes on every
+chain of the routed tile, the four-state simulation passes at both levels, and the cell
+shares and utilization pass. Flat timing, the power ratios and the top's scan shift
+simulation need the routed top and have not run on it.
 
 ## Tools
 
@@ -62,9 +65,10 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | the test command of CI: model self-test, `signoff` lock, design, bench and mutants at both levels, `signoff --early` at both levels, the tile's flow through placement and the floorplan check |
+| `make test` | the test command of CI: model self-test, `signoff` lock, design, bench, mutants and coverage at both levels, `signoff --early` at both levels (the top on its synthesis against the tile's placed views), the tile's flow through placement and the floorplan check |
 | `make vectors` | regenerates every file in `tests/cases/` from the model |
 | `make flow-tcb_tile-place`, `make flow-tcb_top-place` | flow of one level up to placement; `-synth`, `-floorplan`, `-cts`, `-route`, `-finish` for the other stages |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff` at each level and the project's own checks (`make checks`); it fails if any part fails |
+| `make checks` | the project's own checks: four-state, scan shift, cell shares, flat timing, power ratios, utilization |
 
 Build output goes to `build/`, which may be a link to a cache folder.
