@@ -83,7 +83,9 @@ First review
      - The port registers hang on one matched pair of branches, within 25 ps of their
        mean at SS and FF.
      - Sign-off ``clocks`` at the top and the port-register spread of the flat timing
-       script, both after the clock tree. Not run yet.
+       script, both after the clock tree. Not run yet: the top has no routed layout
+       (runs/09). The tree of runs/09 has no matched branch pair for the port registers,
+       so the fix is not in the layout yet.
    * - R10
      - A core reset in the middle of a result cuts it short without ``m_axis_tlast``.
      - low
