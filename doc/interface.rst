@@ -197,32 +197,32 @@ Resets
 
 Each reset is an asynchronous input, synchronized where it is used.
 
-============  =======================================  =======================================
-              ``rst_n`` alone                          ``presetn`` alone
-============  =======================================  =======================================
-Minimum       4 ``pclk`` cycles and 16 ``clk`` cycles   4 ``pclk`` cycles
+============  =========================================  =======================================
+              ``rst_n`` alone                            ``presetn`` alone
+============  =========================================  =======================================
+Minimum       4 ``pclk`` cycles and 16 ``clk`` cycles    4 ``pclk`` cycles
 length        (20 ns at the functional clocks)
-Clears        enables, generation, busy, open and      the APB state machine and its side of
-              pending bits, ``OVERRUN``, the chunk      the handshake
+Clears        enables, generation, busy, open and        the APB state machine and its side of
+              pending bits, ``OVERRUN``, the chunk       the handshake
               counter, the buffer, the chains, every
               pipeline, the result stream
-Keeps         contents of every SRAM (contexts,        all core state; samples and results
-              codes, accumulator rows)                  keep flowing
-Sample port   ``s_axis_tready`` low from at most 4      unaffected
+Keeps         contents of every SRAM (contexts,          all core state; samples and results
+              codes, accumulator rows)                   keep flowing
+Sample port   ``s_axis_tready`` low from at most 4       unaffected
               ``clk`` cycles after ``rst_n`` falls
-Result port   ``m_axis_tvalid`` low from at most 6      unaffected
+Result port   ``m_axis_tvalid`` low from at most 6       unaffected
               ``clk`` cycles after ``rst_n`` falls; a
               result still in progress is cut short
               without ``m_axis_tlast``
-APB port      every access completes with               ``pready``, ``pslverr`` and ``prdata``
-              ``pslverr`` and no effect, an access      low; no transfer completes
+APB port      every access completes with                ``pready``, ``pslverr`` and ``prdata``
+              ``pslverr`` and no effect, an access       low; no transfer completes
               waiting for the core too
-First access  ``s_axis_tready`` rises 2 to 4 ``clk``    the first access waits until the core
+First access  ``s_axis_tready`` rises 2 to 4 ``clk``     the first access waits until the core
 after         cycles after ``rst_n`` rises. APB          has dropped the acknowledge of any
               accesses complete with ``pslverr`` until   interrupted access, then completes
               the core is seen ready, 3 to 6 ``pclk``    normally, never with earlier data
               cycles after ``rst_n`` rises
-============  =======================================  =======================================
+============  =========================================  =======================================
 
 A write that was interrupted by ``presetn`` takes effect if the core had already taken
 the request, and not otherwise. The four-phase handshake never repeats an access: after

@@ -61,10 +61,10 @@ has 30% of the period (267 ps). Register-to-register paths had 57.8 ps to spare.
 tile has 30,067 cells after hold repair. Detailed routing of this database was started
 at the end of the session; its result is not recorded here.
 
-===========  ===========  ==========  ========  ========  =====  ========
-Run          Stage        WNS (ps)    TNS (ps)  Hold      Overf  Cells
-===========  ===========  ==========  ========  ========  =====  ========
-first        global route not reached (GRT-0116)   --     1,959  31,579
-second       stopped in repair after the tree       --     0      --
-third        global route -33.02      -33.02    0 viol.   0      30,067
-===========  ===========  ==========  ========  ========  =====  ========
+======  ===================================  ========  ========  =======  ========  ======
+Run     Stage                                WNS (ps)  TNS (ps)  Hold     Overflow  Cells
+======  ===================================  ========  ========  =======  ========  ======
+first   global route, stopped (GRT-0116)     --        --        --       1,959     31,579
+second  stopped in repair after the tree     --        --        --       0         --
+third   global route                         -33.02    -33.02    0 viol.  0         30,067
+======  ===================================  ========  ========  =======  ========  ======

@@ -63,12 +63,34 @@ overflow to detailed routing.
 At global route, with the flow's constraints, the worst setup slack is -483.9 ps
 (total -27.3 ns) and the worst hold slack -241.8 ps.
 
-Not done
---------
+Detailed route
+--------------
 
-Detailed routing of this database started with about 2,600 violations in its first
-tenth and had not finished when this record was written, so the top has no GDS and no
-sign-off run. Flat timing, the top's scan shift simulation on a routed netlist and the
-power ratios need that run. The fix that the congestion asks for is in the floorplan:
-horizontal channels between the tile rows as wide as the vertical ones or wider, and
-the tiles' chain pins spread over two layers, before any further routing trial.
+The router's first pass over that database ended with 134,049 violations, and the
+second pass was at 118,124 a fifth of the way through when it was stopped. Routing
+that does not converge does not give a GDS worth signing off, so the run ends here: the
+top has no GDS and no sign-off run, and flat timing and the power ratios, which read
+that run, have not run either.
+
+Scan shift on the global-route netlist
+--------------------------------------
+
+``scripts/scan_shift_sim.py tcb_top`` on the netlist written from the global-route
+database shifted six of the eight chains correctly (chains 1 and 2 through the tiles,
+4 to 6 on ``clk`` and 7 on ``pclk``) and failed on chains 0 and 3, whose ``scan_out`` was
+unknown in every cycle. The stitching script had moved each scan port onto a new net
+behind its port buffer. On chains 0 and 3 that left a net named ``scan_out[0]`` and
+``scan_out[3]`` without the port, which the written netlist reads as the port bit
+itself, driven twice. The script now keeps the port on its net and moves the chain to
+the new net. That change reaches the top at its next placement, so the fix is not yet
+shown on a top netlist.
+
+Next
+----
+
+The congestion needs a change to the floorplan or the tile, not to the router's
+settings. The channels may not grow past 12 um, so horizontal tracks must come from over
+the tiles: the tile routes its signals on M1 to M5 and leaves part of M6 to the top,
+or the chain pins move so that fewer nets cross the channels. The tree needs a
+trunk of its own on the upper layers from the south-west corner to the centre of the
+array, with the tiles and both columns balanced from there.

@@ -1,23 +1,24 @@
 Runs
 ====
 
-=====================  ==================  ========  ============  ===========  =========  =====  =========================
-Run                    Stage reached       WNS (ps)  TNS (ps)      Hold (ps)    Overflow   DRC    Area
-=====================  ==================  ========  ============  ===========  =========  =====  =========================
-tile taps trial        synthesis only      --        --            --           --         --     20,518 cells, 3,060 um2
-tile place (02)        detailed placement  +39.4     0             31 endpoints --         --     25,429 cells synthesized
-tile route 1 (03)      global route fails  --        --            --           1,959      --     31,579 cells
-tile route 2 (03)      stopped after CTS   -256.7    --            --           0          --     --
-tile route 3 (03)      global route        -33.0     -33.0         0 endpoints  0          --     30,067 cells
-tile routed (05)       detailed route      -36.6     -141.0        7 endpoints  0          0      30,067 cells before route
-top place (04)         detailed placement  -375.7    -314,354      --           --         --     61,167 cells synthesized
-top place 2 (06)       detailed placement  -261.8    -33,800       -14.1 ps     --         --     64,928 cells placed
-tile GDS 1 (07)        GDS, sign-off       +27.8     0             -40.0 shift  0          0      25,429 cells synthesized
-tile GDS 2 (07)        GDS, sign-off       +25.8     0             +5.2         0          0      28,351 cells placed
-top place 3 (08)       detailed placement  -37.7     -968          -23.1 ps     --         --     60,642 cells synthesized
-top tree (09)          clock tree          -363.8    --            -208.9 ps    --         --     12,702 hold buffers
-top route (09)         global route        -483.9    -27,329       -241.8 ps    35,341     --     --
-=====================  ==================  ========  ============  ===========  =========  =====  =========================
+=================  ==================  ========  ========  ============  ========  ===  =========================
+Run                Stage reached       WNS (ps)  TNS (ps)  Hold (ps)     Overflow  DRC  Area
+=================  ==================  ========  ========  ============  ========  ===  =========================
+tile taps trial    synthesis only      --        --        --            --        --   20,518 cells, 3,060 um2
+tile place (02)    detailed placement  +39.4     0         31 endpoints  --        --   25,429 cells synthesized
+tile route 1 (03)  global route fails  --        --        --            1,959     --   31,579 cells
+tile route 2 (03)  stopped after CTS   -256.7    --        --            0         --   --
+tile route 3 (03)  global route        -33.0     -33.0     0 endpoints   0         --   30,067 cells
+tile routed (05)   detailed route      -36.6     -141.0    7 endpoints   0         0    30,067 cells before route
+top place (04)     detailed placement  -375.7    -314,354  --            --        --   61,167 cells synthesized
+top place 2 (06)   detailed placement  -261.8    -33,800   -14.1 ps      --        --   64,928 cells placed
+tile GDS 1 (07)    GDS, sign-off       +27.8     0         -40.0 shift   0         0    25,429 cells synthesized
+tile GDS 2 (07)    GDS, sign-off       +25.8     0         +5.2          0         0    28,351 cells placed
+top place 3 (08)   detailed placement  -37.7     -968      -23.1 ps      --        --   60,642 cells synthesized
+top tree (09)      clock tree          -363.8    --        -208.9 ps     --        --   12,702 hold buffers
+top route (09)     global route        -483.9    -27,329   -241.8 ps     35,341    --   --
+top route (09)     detailed, stopped   --        --        --            35,341    --   134,049 router violations
+=================  ==================  ========  ========  ============  ========  ===  =========================
 
 Setup figures are at SS with the 5% derates and 30 ps of uncertainty. Before the
 clock tree they use ideal clocks and placement parasitics; the hold column counts

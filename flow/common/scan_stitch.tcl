@@ -127,7 +127,9 @@ close $report
 # Port buffers
 # The scan ports were still free when the flow buffered the other ports, so each
 # gets its buffer here, next to its pin: the port's net keeps the port and the
-# buffer, and the chain moves to a new net on the other side.
+# buffer, and the chain moves to a new net on the other side. Moving the port off
+# its net instead had left a net named like the port without it, which a written
+# netlist then shorts to the port (scan_out unknown in the top's shift simulation).
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -149,10 +151,12 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner
   } else {
-    $bterm disconnect
-    $bterm connect $inner
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
   }
   lassign [$bterm getFirstPinLocation] found x y
   $buffer setLocation $x $y
