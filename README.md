@@ -51,8 +51,10 @@ their sources.
 
 The project's own checks (`make checks`): the scan shift simulation passes on every
 chain of the routed tile, the four-state simulation passes at both levels, and the cell
-shares and utilization pass. Flat timing, the power ratios and the top's scan shift
-simulation need the routed top and have not run on it.
+shares and utilization pass. On the top's global-route netlist the scan shift
+simulation failed on chains 0 and 3 because of a net-naming fault in the stitching
+script, fixed since but not yet shown on a top netlist (runs/09). Flat timing and the
+power ratios need the routed top and have not run.
 
 ## Tools
 
