@@ -83,7 +83,9 @@ behind its port buffer. On chains 0 and 3 that left a net named ``scan_out[0]`` 
 ``scan_out[3]`` without the port, which the written netlist reads as the port bit
 itself, driven twice. The script now keeps the port on its net and moves the chain to
 the new net. That change reaches the top at its next placement, so the fix is not yet
-shown on a top netlist.
+shown on a top netlist. The changed script was run on the tile through placement in a
+scratch build, and the scan shift simulation passes on all four chains of that
+netlist.
 
 Next
 ----
