@@ -82,7 +82,8 @@
       "+test=resets +pclk_ns=5",
       "+test=overrun +pclk_ns=1.25",
       "+test=restart +pclk_ns=1.25",
-      "+test=start +pclk_ns=1.25"
+      "+test=start +pclk_ns=1.25",
+      "+test=contention +pclk_ns=1.25"
     ]
   },
   "spec": "doc/plan.rst",

@@ -55,7 +55,8 @@ First review
        unsent result, ``OVERRUN`` counts it and the next result carries the overrun
        flag.
      - ``top: overrun`` (``m_axis_tready`` low for 20 us over 100 epochs, no input
-       stall).
+       stall), ``top: contention`` (paced ``m_axis_tready``, so that the stream's claims
+       of a row meet the same slot's next record in every cycle of a pass).
    * - R6
      - No path from the east end of the chains back to the context macros.
      - medium

@@ -62,6 +62,7 @@ SOURCE_SATURATED = 2
 SINK_LOW = 0
 SINK_HIGH = 1
 SINK_RANDOM = 2
+SINK_PACED = 3
 
 FIGURE_WINDOW_START = 0
 FIGURE_WINDOW_END = 1
@@ -140,8 +141,8 @@ class Case:
     def source(self, mode, chunks):
         self.step(OP_SOURCE, 0, 0, mode, 64 * chunks)
 
-    def sink(self, mode):
-        self.step(OP_SINK, 0, 0, mode)
+    def sink(self, mode, pace=0):
+        self.step(OP_SINK, 0, 0, mode, pace)
 
     def expect(self):
         self.step(OP_EXPECT, 0, 0, self.segment)
@@ -814,6 +815,59 @@ def make_overrun():
     return case
 
 
+def make_contention():
+    """Epochs in the passes of one tile at a time, then a stream paced one cycle slower than
+    the passes while that tile's next records arrive."""
+    bursts = 15
+    chunks = 2 * bursts
+    round_cycles = PASS_CYCLES * model.PASSES
+    case = Case("contention", 111, chunks)
+    rng = case.rng
+    start_case(case)
+    background = fillers(case, chunks)
+    tiles = [[slot_of(tile, index) for index in range(model.PASSES)] for tile in (0, 4, 8)]
+    configs = {}
+    for slot in sum(tiles, []):
+        configs[slot] = case.config(rng.randrange(2))
+        case.write_config(slot, configs[slot])
+    case.set_enables(background, True)
+
+    # Round c holds the epochs, each slot's first pass. The stream is held until round c + 1,
+    # whose records drop every row that it has not claimed by then. Paced one cycle slower
+    # than the passes, the claims move by a cycle against the records from slot to slot, so
+    # a burst sweeps 40 cycles of a pass. The pacing starts 190 cycles into round c + 1, some
+    # 35 cycles before the first claim would meet a record with this RTL, and 5 cycles later
+    # with each burst, so that the bursts together cover every cycle of a pass.
+    for burst in range(bursts):
+        chunk = 2 * burst
+        slots = tiles[burst % len(tiles)]
+        case.sink(SINK_LOW)
+        case.set_enables(slots, False)
+        for slot in slots:
+            signal = model.unpack_config(configs[slot])["signal"]
+            state = case.state(signal, configs[slot], epoch_pass=0, first=1, start=chunk)
+            case.code_rows(slot, state, configs[slot], 2)
+            case.write_state(slot, state)
+        case.set_enables(slots, True)
+        case.optional = {slot: META_OPTIONAL | META_DROPPED | META_FLAG for slot in slots}
+        case.feed_to(chunk + 2)
+        case.optional = {}
+        case.source(SOURCE_SATURATED, chunk + 2)
+        case.wait_chunk(chunk + 1, round_cycles + 190 + 5 * burst)
+        case.sink(SINK_PACED, PASS_CYCLES + 1)
+        case.wait_chunk(chunk + 1, 2 * round_cycles + 400)
+
+    # Every result that never came must have been counted
+    case.sink(SINK_HIGH)
+    case.drain(quiet=2000)
+    case.read(OVERRUN, dropped=True)
+    for k in range(15):
+        case.read(BUSY + 4 * k, 0)
+    case.check_states(background + sum(tiles, []))
+    case.end()
+    return case
+
+
 def fillers(case, chunks):
     """Tile 11 runs a slot in every pass, so that no pass is skipped and pass p starts 68p cycles into the round."""
     slots = [slot_of(model.TILES - 1, index) for index in range(model.PASSES)]
@@ -1024,6 +1078,7 @@ MAKERS = {
     "overrun": make_overrun,
     "restart": make_restart,
     "start": make_start,
+    "contention": make_contention,
 }
 
 

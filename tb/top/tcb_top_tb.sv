@@ -92,6 +92,7 @@ module tcb_top_tb;
   logic [1:0]  source_mode = 2'(SOURCE_OFF);
   logic [31:0] source_limit = '0;
   logic [1:0]  sink_mode = 2'(SINK_HIGH);
+  logic [15:0] sink_pace = '0;
   // Inputs are random until the first reset starts
   logic        scramble = 1'b1;
 
@@ -110,6 +111,7 @@ module tcb_top_tb;
     .clk      (clk),
     .rst_n    (rst_n),
     .mode     (sink_mode),
+    .pace     (sink_pace),
     .scramble (scramble),
     .tdata    (m_axis_tdata),
     .tvalid   (m_axis_tvalid),
@@ -778,7 +780,10 @@ module tcb_top_tb;
           source_mode = step.argument[1:0];
           source_limit = step.data;
         end
-        OP_SINK:        sink_mode = step.argument[1:0];
+        OP_SINK: begin
+          sink_mode = step.argument[1:0];
+          sink_pace = step.data[15:0];
+        end
         OP_EXPECT:      u_sink.load_segment(int'(step.argument));
         OP_DRAIN:       drain(step);
         OP_FIGURE: begin

@@ -53,6 +53,7 @@ package tcb_top_tb_pkg;
   localparam int SINK_LOW    = 0;
   localparam int SINK_HIGH   = 1;
   localparam int SINK_RANDOM = 2;
+  localparam int SINK_PACED  = 3;  // random, last beat of each result held to a pace
 
   // Figures
   localparam int FIGURE_WINDOW_START = 0;

@@ -7,6 +7,7 @@ module tcb_top_tb_sink
   input  logic        clk,
   input  logic        rst_n,
   input  logic [1:0]  mode,
+  input  logic [15:0] pace,
   input  logic        scramble,
   input  logic [63:0] tdata,
   input  logic        tvalid,
@@ -193,15 +194,43 @@ module tcb_top_tb_sink
     dropped_since[slot] = 1'b0;
   endfunction
 
-  // Ready pattern
+  // Ready pattern. In paced mode the beats before the last are taken at random, and the
+  // last beat of a result no earlier than a deadline that moves on by the pace with every
+  // result, so that the stream's claims drift slowly against the passes.
+  longint cycle;
+  longint due;
+  int     paced_beats;
+  logic   paced;
+
+  initial begin
+    cycle = 0;
+    due = 0;
+    paced_beats = 0;
+    paced = 1'b0;
+  end
+
   always @(posedge clk) begin
+    int     beats_after;
+    longint due_after;
+    beats_after = paced_beats;
+    due_after = (int'(mode) == SINK_PACED && !paced) ? cycle + pace : due;
+    if (rst_n && tvalid && tready) begin
+      beats_after = tlast ? 0 : paced_beats + 1;
+      if (tlast) due_after = (due + pace > cycle + beats_per_result) ? due + pace : cycle + pace;
+    end
+    cycle <= cycle + 1;
+    due <= due_after;
+    paced <= int'(mode) == SINK_PACED;
+    paced_beats <= rst_n ? beats_after : 0;
     lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+
     if (scramble) begin
       tready <= 1'($urandom);
     end else begin
       case (int'(mode))
         SINK_LOW:    tready <= 1'b0;
         SINK_HIGH:   tready <= 1'b1;
+        SINK_PACED:  tready <= beats_after == beats_per_result - 1 ? cycle + 1 >= due_after : 1'($urandom);
         default:     tready <= lfsr[0] | lfsr[5];
       endcase
     end
