@@ -58,10 +58,10 @@ signoff:
 	exit $$status
 
 signoff-tcb_tile: flow-tcb_tile-finish
-	$(SIGNOFF) run signoff/tcb_tile.toml -j $(JOBS) --out build/signoff/tcb_tile
+	$(SIGNOFF) run signoff/tcb_tile.toml -j $(JOBS) --record --out build/signoff/tcb_tile
 
 signoff-tcb_top: flow-tcb_top-finish
-	$(SIGNOFF) run signoff/tcb_top.toml -j $(JOBS) --out build/signoff/tcb_top
+	$(SIGNOFF) run signoff/tcb_top.toml -j $(JOBS) --record --out build/signoff/tcb_top
 
 # Test command of the README and CI
 # The top's synthesis here reads the tile's views from its placed database, so

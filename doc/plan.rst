@@ -518,14 +518,36 @@ the bank. The tile's own tree is part of that latency. The ``clk`` port register
 the west and east edges are fed from one matched pair of branches and kept within
 25 ps of their mean at SS and FF.
 
-The flow builds the top's tree in three steps. Before the builder, every clock gate
-with more than 40 sinks is split into copies by location, so that each gate heads a
-small local tree, and the SRAM clock pins are taken off the net. The builder then runs
-with buffers every 80 um and without balancing against the tiles' own insertion delay,
-which in a trial padded every register by about 350 ps. After it, each SRAM clock pin
-gets a buffer of its own, fed from the nearest ungated tree net and delayed until it
-arrives with the mean of its unit's registers. The tile's tree gives 244 to 289 ps at
-SS, so the top has about 300 ps to the tile clock pins.
+The top's tree is placed by script ahead of the builder (``flow/tcb_top/clock_spine.tcl``).
+A spine of BUFx24 (SLVT) buffers, one every 100 um, runs from the clock pin north
+to the channel between tile rows 0 and 1 and then east along that channel to the end
+of the array. The tile clock pins of rows 0 and 1 face that channel and those of row 2
+the next one up. From the spine buffer at the array's centre (the hub) a symmetric tree
+of three levels feeds the twelve tile pins: one root, a node in each half of the array
+and a node at each column, which drives the column's three pins. The chains link
+neighbouring tiles of a row, so the columns must arrive together, and the symmetry
+gives that at every corner without padding. The tile's own tree gives 244 to 289 ps
+at SS, so the top has about 300 ps to the tile clock pins.
+
+The top's registers hang on the spine through regions. Every clock gate with more
+than 40 sinks is first split into copies by location, and the ungated registers are
+gathered in clusters of at most 40 behind a buffer, so that every register sits
+under one small local net. The gates and cluster buffers are then cut by location into
+regions of at most 48, and each region gets a root at its centre, fed from the
+nearest spine buffer. The builder grows only the region trees. It had put two levels
+of buffers under every clock gate as well, and those were the late end of the block.
+
+After the builder, ``clock_balance.tcl`` lines up the leaves. A leaf is the cell
+that drives register clock pins, and a tile column counts with its pins plus the
+tile's own insertion delay (265 ps on average in the routed tile). Every leaf is
+brought to the late end of the block (the 98th percentile of registers) with delay
+buffers: first at the highest node of the tree that all leaves below it share, then
+at each leaf for what remains. The tile tree takes its delay at its root only. The
+SRAM clock pins, which were taken off the net before the builder, then get a buffer
+each, delayed to 40 ps ahead of the mean arrival of their unit's registers, because
+the fakeram views ask for 50 ps of hold at every input. Last, each scan chain of the
+top's own flops is reordered leaf by leaf (``scan_reorder.tcl``), since a chain that
+crossed leaves at every second link needed a hold buffer at most of them.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~

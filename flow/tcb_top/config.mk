@@ -58,13 +58,11 @@ export POST_GLOBAL_PLACE_TCL = $(TCB_ROOT)/flow/common/scan_stitch.tcl
 
 # Clock tree and repair
 export PRE_CTS_TCL = $(TCB_ROOT)/flow/tcb_top/cts_pre.tcl
-# The builder's balancing against the tiles' insertion delay padded the register
-# tree with 169 delay buffers and put the registers at 850 to 1,050 ps (estimated).
-# Without it, with the largest buffers and a repeater every 80 um, the registers
-# sit at 450 to 870 ps and the tile pins at 450 to 530 ps, ahead of the tile's own
-# 245 to 290 ps.
+# The spine, the tile tree and the region feeders are placed by cts_pre.tcl, and
+# the builder grows the region trees only (it gets -clk_nets from there). SLVT
+# buffers, the largest first, and a repeater every 80 um.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-  -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -distance_between_buffers 80
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TCB_ROOT)/flow/tcb_top/cts_post.tcl

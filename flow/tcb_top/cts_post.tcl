@@ -1,5 +1,7 @@
 # Top clock tree, after the builder
+source $::env(TCB_ROOT)/flow/tcb_top/clock_balance.tcl
 source $::env(TCB_ROOT)/flow/tcb_top/memory_clocks.tcl
+source $::env(TCB_ROOT)/flow/tcb_top/scan_reorder.tcl
 
 # Timing repair against the built tree
 # As at the tile, with one more bound: the crossing limit between clk and pclk

@@ -20,3 +20,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Disconnected [llength $::memory_clock_pins] memory clock pins"
+
+# Trunk, tile tree and register regions by hand; the builder grows the rest
+source $::env(TCB_ROOT)/flow/tcb_top/clock_spine.tcl

@@ -1,9 +1,11 @@
-# SRAM clock pins onto the register tree, at the latency of their unit's registers
+# SRAM clock pins onto the register tree, just ahead of their unit's registers
 # The builder clocks macros on a tree of their own, well before the registers that
 # talk to them, so the SRAM clock pins are left out of it (cts_pre.tcl) and fed here.
 # Each pin gets a buffer of its own next to it, fed from the nearest ungated tree net
-# that is early enough, and delay buffers in front until it arrives with the mean of
-# its unit's registers.
+# that is early enough, and delay buffers in front until it arrives 40 ps ahead of
+# the mean of its unit's registers. The fakeram views ask for 50 ps of hold at every
+# input, which on the mean arrival took hold buffers on the write paths (576 right at
+# the pins in a trial), and the early clock gives the read paths 40 ps more.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set pin_buffer [$db findMaster BUFx4_ASAP7_75t_L]
@@ -78,7 +80,7 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
 }
 set targets {}
 dict for {unit values} $unit_arrivals {
-  dict set targets $unit [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict set targets $unit [expr {[tcl::mathop::+ {*}$values] / [llength $values] - 40.0}]
 }
 
 # Candidate feeds: outputs of tree buffers that hang on the clk port through buffers alone

@@ -1,0 +1,214 @@
+# Top clock distribution ahead of the builder
+#
+# The clock enters at the south-west corner. A spine of large buffers takes it
+# north to the channel between tile rows 0 and 1 and east along it across the
+# array. From its middle, the hub, a placed and symmetric tree feeds the twelve
+# tile clock pins. Feeders run from the nearest spine buffer to the roots of the
+# register regions, and the builder grows only the region trees, which are
+# listed for it. Its own single tree over the die had put the registers at 510 to
+# 870 ps and the tile pins at 520 to 660 ps, with four tree levels that stayed in
+# one place.
+global spine_block spine_dbu spine_count spine_step
+set spine_block [ord::get_db_block]
+set spine_dbu [$spine_block getDbUnitsPerMicron]
+set spine_count 0
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set spine_step 100.0
+set cluster_size 40
+set region_size 48
+
+proc spine_um {value} {
+  global spine_dbu
+  expr {int(round($value * $spine_dbu))}
+}
+
+proc spine_net {name} {
+  global spine_block
+  set net [odb::dbNet_create $spine_block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# A buffer at x y (um) on input_net, driving a new net; returns that net
+proc spine_buffer {stem master x y input_net} {
+  global spine_block spine_count
+  incr spine_count
+  set inst [odb::dbInst_create $spine_block $master "${stem}_$spine_count"]
+  set output [spine_net "${stem}_net_$spine_count"]
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output
+  $inst setLocation [spine_um $x] [spine_um $y]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# Buffers at the start of a path of points, every spine_step along it, and at
+# its end unless the last one is near; returns {x y net} of each buffer
+proc spine_path {stem master points input_net} {
+  global spine_step
+  lassign [lindex $points 0] x0 y0
+  set net [spine_buffer $stem $master $x0 $y0 $input_net]
+  set placed [list [list $x0 $y0 $net]]
+  set carried 0.0
+  foreach point [lrange $points 1 end] {
+    lassign $point x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set walked 0.0
+    while {$carried + $length - $walked >= $spine_step} {
+      set walked [expr {$walked + $spine_step - $carried}]
+      set carried 0.0
+      set fraction [expr {$walked / $length}]
+      set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+      set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+      set net [spine_buffer $stem $master $x $y $net]
+      lappend placed [list $x $y $net]
+    }
+    set carried [expr {$carried + $length - $walked}]
+    lassign $point x0 y0
+  }
+  if {$carried > 0.3 * $spine_step} {
+    set net [spine_buffer $stem $master $x0 $y0 $net]
+    lappend placed [list $x0 $y0 $net]
+  }
+  return $placed
+}
+
+proc pin_centre {iterm} {
+  global spine_dbu
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $spine_dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $spine_dbu}]
+}
+
+# Sinks of the clock port's net
+set clock_net [[$spine_block findBTerm clk] getNet]
+lassign [pin_centre [lindex [$clock_net getBTerms] 0]] port_x port_y
+set tile_pins {}
+set flop_pins {}
+set gate_pins {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq "tcb_tile"} {
+    lappend tile_pins $iterm
+  } elseif {[string match ICG* [$master getName]]} {
+    lappend gate_pins $iterm
+  } elseif {[$iterm isInputSignal]} {
+    lappend flop_pins $iterm
+  }
+}
+puts "Clock port sinks: [llength $tile_pins] tiles, [llength $gate_pins] gates, [llength $flop_pins] registers"
+
+# Ungated registers in clusters of at most cluster_size, each behind a buffer at
+# its centre, so that every register hangs on a small net with one head.
+set heads $gate_pins
+set cluster_number 0
+foreach cluster [cut_sinks [lmap iterm $flop_pins {list {*}[sink_centre $iterm] $iterm}] $cluster_size] {
+  incr cluster_number
+  set xs [lmap sink $cluster {lindex $sink 0}]
+  set ys [lmap sink $cluster {lindex $sink 1}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $spine_dbu}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $spine_dbu}]
+  set head [odb::dbInst_create $spine_block $leaf_master "clk_cluster_$cluster_number"]
+  set net [spine_net "clk_cluster_net_$cluster_number"]
+  [$head findITerm Y] connect $net
+  foreach sink $cluster {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$head findITerm A] connect $clock_net
+  $head setLocation [spine_um $x] [spine_um $y]
+  $head setPlacementStatus PLACED
+  lappend heads [$head findITerm A]
+}
+puts "Ungated registers: $cluster_number cluster buffers"
+
+# Tile columns and the hub
+# Rows 0 and 1 put their clock pins on the two sides of the channel between them,
+# and row 2 on the channel above row 1. The hub stands where that lower channel
+# crosses the channel between the middle columns.
+set columns {}
+foreach iterm $tile_pins {
+  lassign [pin_centre $iterm] x y
+  dict lappend columns [expr {round($x)}] [list $x $y $iterm]
+}
+set column_keys [lsort -integer [dict keys $columns]]
+if {[llength $column_keys] != 4} {
+  error "expected four tile columns, found [llength $column_keys]"
+}
+set lower_ys {}
+dict for {key pins} $columns {
+  set ys [lsort -real [lmap pin $pins {lindex $pin 1}]]
+  lappend lower_ys [expr {([lindex $ys 0] + [lindex $ys 1]) / 2}]
+}
+set hub_x [expr {([lindex $column_keys 1] + [lindex $column_keys 2]) / 2.0}]
+set hub_y [expr {[tcl::mathop::+ {*}$lower_ys] / 4.0}]
+
+# Spine: up the channel east of the sample buffer, then east along the hub's
+# channel to the east end of the tile array
+set east_x [expr {[lindex $column_keys 3] + 40.0}]
+set entry_x [expr {$port_x + 12.0}]
+set spine [spine_path clk_spine $trunk_master \
+  [list [list $entry_x [expr {$port_y + 3.0}]] [list $entry_x $hub_y] [list $east_x $hub_y]] $clock_net]
+set spine [lrange $spine 1 end]
+
+proc nearest_tap {spine x} {
+  set best {}
+  foreach tap $spine {
+    if {$best eq {} || abs([lindex $tap 0] - $x) < abs([lindex $best 0] - $x)} {
+      set best $tap
+    }
+  }
+  return $best
+}
+
+# Tile tree: a root on the spine at the hub, two half-array nodes and four
+# column nodes. Each column node drives its two lower pins beside it and the
+# upper pin over row 1.
+set hub_net [lindex [nearest_tap $spine $hub_x] 2]
+set tile_root [spine_buffer clk_tile_root $trunk_master $hub_x $hub_y $hub_net]
+foreach half {0 1} {
+  set left [lindex $column_keys [expr {2 * $half}]]
+  set right [lindex $column_keys [expr {2 * $half + 1}]]
+  set half_net [spine_buffer clk_tiles_half $trunk_master [expr {($left + $right) / 2.0}] $hub_y $tile_root]
+  foreach key [list $left $right] {
+    set column_x [expr {[tcl::mathop::+ {*}[lmap pin [dict get $columns $key] {lindex $pin 0}]] / 3.0}]
+    set column_net [spine_buffer clk_tiles_column $trunk_master $column_x $hub_y $half_net]
+    foreach pin [dict get $columns $key] {
+      set iterm [lindex $pin 2]
+      $iterm disconnect
+      $iterm connect $column_net
+    }
+  }
+}
+
+# Register regions, each fed from the nearest spine buffer: along the spine's
+# channel first, then north or south to the region's root at the centre of its heads
+set builder_nets {}
+set region_number 0
+foreach region [cut_sinks [lmap iterm $heads {list {*}[sink_centre $iterm] $iterm}] $region_size] {
+  incr region_number
+  set xs [lmap sink $region {lindex $sink 0}]
+  set ys [lmap sink $region {lindex $sink 1}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $spine_dbu}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $spine_dbu}]
+  lassign [nearest_tap $spine $x] tap_x tap_y tap_net
+  set root_net [lindex [spine_path clk_feed $trunk_master \
+    [list [list $tap_x $tap_y] [list $x $tap_y] [list $x $y]] $tap_net] end 2]
+  $root_net rename "clk_region_$region_number"
+  foreach sink $region {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  lappend builder_nets [$root_net getName]
+}
+puts "Register regions: $region_number"
+
+# Nets for the builder: the regions and the APB clock. The clock gates and cluster
+# buffers drive their registers directly, because the builder put two levels of
+# buffers under each of them, and those gates were the late end of the block.
+lappend builder_nets [[[$spine_block findBTerm pclk] getNet] getName]
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $builder_nets " "]]]
+puts "Builder nets: [llength $builder_nets]"
