@@ -26,4 +26,40 @@ set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
 write_timing_model -scene $corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+
+# Abstract with the upper layers' real shapes
+# Fully blocked layers left the top only M7 over the tiles, and its global route
+# overflowed by 33,633 in the array. M4 to M6 keep the tile's shapes, each grown by a
+# pitch, which leaves about half of M4, nine tenths of M5 and two thirds of M6 to the
+# top. Every other layer is blocked whole, as before.
+set lef_name $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+write_abstract_lef -bloat_factor 1 $lef_name
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set whole [format "RECT 0 0 %.3f %.3f ;" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+set input [open $lef_name r]
+set lines [split [read $input] "\n"]
+close $input
+set output [open $lef_name w]
+set in_obs 0
+set keep 1
+foreach line $lines {
+  set words [string trim $line]
+  if {$words eq "OBS"} {
+    set in_obs 1
+  } elseif {$in_obs && $words eq "END"} {
+    set in_obs 0
+    set keep 1
+  } elseif {$in_obs && [lindex $words 0] eq "LAYER"} {
+    set keep [expr {[lindex $words 1] in {M4 M5 M6}}]
+    puts $output $line
+    if {!$keep} {
+      puts $output "     $whole"
+    }
+    continue
+  }
+  if {$keep} {
+    puts $output $line
+  }
+}
+close $output

@@ -103,7 +103,8 @@ puts "Clock port sinks: [llength $tile_pins] tiles, [llength $gate_pins] gates, 
 # its centre, so that every register hangs on a small net with one head.
 set heads $gate_pins
 set cluster_number 0
-foreach cluster [cut_sinks [lmap iterm $flop_pins {list {*}[sink_centre $iterm] $iterm}] $cluster_size] {
+foreach cluster [cut_sinks [lmap iterm $flop_pins {list {*}[sink_centre $iterm] $iterm}] $cluster_size \
+    $gate_cluster_span] {
   incr cluster_number
   set xs [lmap sink $cluster {lindex $sink 0}]
   set ys [lmap sink $cluster {lindex $sink 1}]

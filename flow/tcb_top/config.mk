@@ -69,11 +69,10 @@ export POST_CTS_TCL = $(TCB_ROOT)/flow/tcb_top/cts_post.tcl
 export HOLD_SLACK_MARGIN = 5
 
 # Global route
-# Rows of tiles leave horizontal channels of 6.5 um, and M7, the only layer over
-# the tiles, runs vertically, so global routing keeps an overflow there that ten
-# iterations didn't clear. The router takes the overflow to detailed routing, and the
-# misses stand in the sign-off record.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+# M7, the only signal layer over the tiles, runs vertically, so every horizontal
+# route of the array lies in its channels. The router may leave overflow to
+# detailed routing, and a miss stands in the sign-off record.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 # Repair on the congested global routes and the router's late iterations took most of
 # the time without clearing the overflow, so both are cut short.
 export SKIP_INCREMENTAL_REPAIR = 1

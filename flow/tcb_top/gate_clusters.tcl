@@ -6,6 +6,7 @@
 # gate_cluster_size sinks, cut by location, and each copy stands at its sinks'
 # centre, so that every gate heads a small local tree.
 set gate_cluster_size 40
+set gate_cluster_span 60.0
 
 proc sink_centre {iterm} {
   set box [[$iterm getInst] getBBox]
@@ -13,19 +14,23 @@ proc sink_centre {iterm} {
 }
 
 # Cut a list of {x y iterm} in two across its longer side until each part is small
-proc cut_sinks {sinks size} {
-  if {[llength $sinks] <= $size} {
-    return [list $sinks]
-  }
+# and no wider or taller than span (um). A gate under the size limit whose registers
+# lay 300 um apart got long-wire buffers from the builder and was the late end of the
+# block, so gates are cut at 60 um too.
+proc cut_sinks {sinks size {span 1e6}} {
   set xs [lmap sink $sinks {lindex $sink 0}]
   set ys [lmap sink $sinks {lindex $sink 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set limit [expr {$span * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {[llength $sinks] <= $size && $width <= $limit && $height <= $limit} {
+    return [list $sinks]
+  }
   set index [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -integer -index $index $sinks]
   set half [expr {[llength $sorted] / 2}]
-  concat [cut_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
-         [cut_sinks [lrange $sorted $half end] $size]
+  concat [cut_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+         [cut_sinks [lrange $sorted $half end] $size $span]
 }
 
 set block [ord::get_db_block]
@@ -42,10 +47,13 @@ foreach gate [$block getInsts] {
       lappend sinks [list {*}[sink_centre $iterm] $iterm]
     }
   }
-  if {[llength $sinks] <= $gate_cluster_size} {
+  if {[llength $sinks] < 2} {
     continue
   }
-  set clusters [cut_sinks $sinks $gate_cluster_size]
+  set clusters [cut_sinks $sinks $gate_cluster_size $gate_cluster_span]
+  if {[llength $clusters] == 1} {
+    continue
+  }
   incr gates_split
   set number 0
   foreach cluster [lrange $clusters 1 end] {
