@@ -87,3 +87,25 @@ It now keeps the tile's own shapes on M4, M5 and M6, each grown by one pitch, an
 blocks the other layers whole. That leaves about 50% of M4, 90% of M5 and 67% of M6
 over each tile to the top (areas of the grown shapes over the tile's area), with
 42,520 rectangles in a 2 MB LEF. The router also gets 30 rounds in place of 5.
+
+With the new abstract and the unblocked placement, the tree put 2,915 hold buffers and
+the global route converged in its 30 rounds (1 h 23 min on 10 threads):
+
+=====  ===========  ===========
+Layer  runs/09      This run
+=====  ===========  ===========
+M2     14,630       17
+M3     --           18
+M4     9,107        55
+M5     --           216
+M6     7,556        497
+M7     --           67
+Total  35,341       870
+=====  ===========  ===========
+
+The router's overflow after 10 rounds was 6,611 and after 20 rounds 834. The flow's own
+timing at global route reads -2,294 ps setup and -436.6 ps hold. The flow times the
+scan ports and ``scan_en`` at the functional period, so that shift paths get their hold
+repair, and after the tree its worst setup endpoint was ``scan_out[3]`` (-230 ps). The
+paths behind the global-route figures were not read; sign-off times each mode on its
+own.

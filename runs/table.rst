@@ -18,6 +18,8 @@ top place 3 (08)   detailed placement  -37.7     -968      -23.1 ps      --     
 top tree (09)      clock tree          -363.8    --        -208.9 ps     --        --   12,702 hold buffers
 top route (09)     global route        -483.9    -27,329   -241.8 ps     35,341    --   --
 top route (09)     detailed, stopped   --        --        --            35,341    --   134,049 router violations
+top tree (10)      clock tree          -230.2    -11,911   +5.0          --        --   2,915 hold buffers
+top route (10)     global route        -2,294.0  --        -436.6        870       --   83,787 nets routed
 =================  ==================  ========  ========  ============  ========  ===  =========================
 
 Setup figures are at SS with the 5% derates and 30 ps of uncertainty. Before the

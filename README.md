@@ -20,19 +20,22 @@ of the implementation runs.
 ## Status
 
 The tile is signed off: `signoff run signoff/tcb_tile.toml` gives `SIGNOFF PASS` on
-commit e5b4a3f (runs/07). The top is not signed off. Its RTL places within 5% of the
-period at SS (runs/08), and its clock tree and global route are recorded in runs/09. The
-global route keeps an overflow of 35,341 in the tile array, so the top has no routed
-layout, no GDS and no sign-off run yet; the fix lies in the floorplan (runs/09).
-`signoff/pending` lists every open item with its figure. The RTL is frozen at
+commit e26b878, with the stitching script of 4c3fa59 (runs/07 for the layout,
+runs/signoff.csv for the figures). The top is not signed off. Its RTL places within 5%
+of the period at SS (runs/08). Its clock tree is now placed by script, a spine from the
+clock pin with a symmetric tile tree and balanced register regions (runs/10), and with
+the tile's abstract opening M4 to M6 over the tiles its global route converges to an
+overflow of 870, against 35,341 before. Detailed routing of the top was converging when
+these figures were written (32,995 violations after the first pass, 4,767 after the
+second). `signoff/pending` lists every open item with its figure. The RTL is frozen at
 commit 87d69f6 (doc/plan.rst, "RTL freeze"). Figures name the run and the commit of
 their sources.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, tile | 888.9 ps at SS | routed and extracted: +25.8 ps setup, +5.2 ps hold | runs/07, e5b4a3f |
+| Core clock, tile | 888.9 ps at SS | routed and extracted: +27.1 ps setup, +2.9 ps hold | runs/signoff.csv, e26b878 |
 | Core clock, top, placed | within 44 ps (5%) | -37.7 ps, 25 endpoints | runs/08, 87d69f6 |
-| Core clock, top, routed | 888.9 ps at SS | not routed: the global route keeps an overflow of 35,341; -483.9 ps setup and -241.8 ps hold there, with the flow's constraints | runs/09, 87d69f6 |
+| Core clock, top, routed | 888.9 ps at SS | not signed off: global route overflow 870; the flow reads -2,294 ps setup and -436.6 ps hold there with scan ports timed at the functional period | runs/10, f2f3a30 |
 | Pass length (`slot_cycles`) | at most 68 | 68 | top bench, run `saturated` |
 | Input stalls at 81.84 Msps | 0 | 0 | top bench, run `full` |
 | SLVT share | at most 32% | tile 12.5%, top 4.6%, block 10.9% | `scripts/cell_shares.py` on the routed tile and the top's global route |
@@ -40,14 +43,14 @@ their sources.
 | Tile start utilization | 58% | 57.3% | `scripts/utilization.py`, runs/07 |
 | Static IR drop | 1% tile, 2% top | tile 0.38%, top not measured (no routed top) | `signoff`, runs/07 and runs/09 |
 | Top cells | 48,000 (1.5 x planned) | 60,642 synthesized | runs/08 |
-| Insertion delay, skew | 595 ps, 100 ps | estimated after the top's tree: about 760 to 950 ps to the tile registers, about 440 ps of spread; not measured on extracted parasitics | runs/09 |
+| Insertion delay, skew | 595 ps, 100 ps | estimated after the scripted tree: every clock leaf at 634 to 690 ps, tile registers near 660 ps; not measured on extracted parasitics | runs/10 |
 | Idle and quarter-load power | 15% and 40% of full | tile alone: 4.7% and 30.9% (9.95, 3.08 and 0.47 mW); block not measured (no routed top) | tile power runs on the routed tile |
 
 | `signoff` check | Tile | Top |
 | --- | --- | --- |
-| full run | `SIGNOFF PASS` (e5b4a3f) | not run: no routed top |
+| full run | `SIGNOFF PASS` (e26b878) | not run: the top is not yet routed |
 | coverage | 100% lines, 100% branches | 99.5% lines, 98.6% branches (87d69f6) |
-| mutants | 29 of 30, 16 of 20 | 26 of 30, 18 of 20 (87d69f6) |
+| mutants | 29 of 30, 16 of 20 | 26 of 30, 18 of 20 (87d69f6, bench of e26b878); the six survivors change no port (runs/11) |
 
 The project's own checks (`make checks`): the scan shift simulation passes on every
 chain of the routed tile, the four-state simulation passes at both levels, and the cell
