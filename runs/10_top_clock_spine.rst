@@ -109,3 +109,9 @@ scan ports and ``scan_en`` at the functional period, so that shift paths get the
 repair, and after the tree its worst setup endpoint was ``scan_out[3]`` (-230 ps). The
 paths behind the global-route figures were not read; sign-off times each mode on its
 own.
+
+Detailed routing ran its 15 passes in 1 h 19 min on 10 threads. The violations fell
+from 32,995 after the first pass to 4,767, 3,263, 492 and 429, and stayed at 422 from
+the eighth pass on. All 422 are end-of-line keep-out violations on M5
+(``Lef58EolKeepOut``); where they lie, and whether they sit at the tiles' grown M5
+obstructions, was not read before the finish stage was started.

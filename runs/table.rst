@@ -20,6 +20,7 @@ top route (09)     global route        -483.9    -27,329   -241.8 ps     35,341 
 top route (09)     detailed, stopped   --        --        --            35,341    --   134,049 router violations
 top tree (10)      clock tree          -230.2    -11,911   +5.0          --        --   2,915 hold buffers
 top route (10)     global route        -2,294.0  --        -436.6        870       --   83,787 nets routed
+top route (10)     detailed route      --        --        --            870       422  15 passes, 1 h 19 min
 =================  ==================  ========  ========  ============  ========  ===  =========================
 
 Setup figures are at SS with the 5% derates and 30 ps of uncertainty. Before the

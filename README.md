@@ -25,9 +25,8 @@ runs/signoff.csv for the figures). The top is not signed off. Its RTL places wit
 of the period at SS (runs/08). Its clock tree is now placed by script, a spine from the
 clock pin with a symmetric tile tree and balanced register regions (runs/10), and with
 the tile's abstract opening M4 to M6 over the tiles its global route converges to an
-overflow of 870, against 35,341 before. Detailed routing of the top was converging when
-these figures were written (32,995 violations after the first pass, 4,767 after the
-second). `signoff/pending` lists every open item with its figure. The RTL is frozen at
+overflow of 870, against 35,341 before. Detailed routing ends with 422 violations, all
+end-of-line keep-outs on M5 (runs/10). `signoff/pending` lists every open item with its figure. The RTL is frozen at
 commit 87d69f6 (doc/plan.rst, "RTL freeze"). Figures name the run and the commit of
 their sources.
 
