@@ -21,6 +21,7 @@ top route (09)     detailed, stopped   --        --        --            35,341 
 top tree (10)      clock tree          -230.2    -11,911   +5.0          --        --   2,915 hold buffers
 top route (10)     global route        -2,294.0  --        -436.6        870       --   83,787 nets routed
 top route (10)     detailed route      --        --        --            870       422  15 passes, 1 h 19 min
+top GDS (12)       GDS, sign-off       -1,657.2  --        -458.7        870       422  extracted, SS
 =================  ==================  ========  ========  ============  ========  ===  =========================
 
 Setup figures are at SS with the 5% derates and 30 ps of uncertainty. Before the

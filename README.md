@@ -26,7 +26,10 @@ of the period at SS (runs/08). Its clock tree is now placed by script, a spine f
 clock pin with a symmetric tile tree and balanced register regions (runs/10), and with
 the tile's abstract opening M4 to M6 over the tiles its global route converges to an
 overflow of 870, against 35,341 before. Detailed routing ends with 422 violations, all
-end-of-line keep-outs on M5 (runs/10). `signoff/pending` lists every open item with its figure. The RTL is frozen at
+end-of-line keep-outs on M5 (runs/10). The routed top reached GDS and its first full
+`signoff` run (runs/12): LVS, equivalence, bench, coverage, mutants and gate-level
+simulation pass, while timing (-1,657 ps setup, -458.7 ps hold), clocks, slew and one
+crossing fail. `signoff/pending` lists every open item with its figure. The RTL is frozen at
 commit 87d69f6 (doc/plan.rst, "RTL freeze"). Figures name the run and the commit of
 their sources.
 
@@ -34,7 +37,7 @@ their sources.
 | --- | --- | --- | --- |
 | Core clock, tile | 888.9 ps at SS | routed and extracted: +27.1 ps setup, +2.9 ps hold | runs/signoff.csv, e26b878 |
 | Core clock, top, placed | within 44 ps (5%) | -37.7 ps, 25 endpoints | runs/08, 87d69f6 |
-| Core clock, top, routed | 888.9 ps at SS | not signed off: global route overflow 870; the flow reads -2,294 ps setup and -436.6 ps hold there with scan ports timed at the functional period | runs/10, f2f3a30 |
+| Core clock, top, routed | 888.9 ps at SS | extracted: -1,657 ps setup at SS, -458.7 ps hold at SS, -386.5 ps at FF | runs/12, f2f3a30 |
 | Pass length (`slot_cycles`) | at most 68 | 68 | top bench, run `saturated` |
 | Input stalls at 81.84 Msps | 0 | 0 | top bench, run `full` |
 | SLVT share | at most 32% | tile 12.5%, top 4.6%, block 10.9% | `scripts/cell_shares.py` on the routed tile and the top's global route |
@@ -47,7 +50,7 @@ their sources.
 
 | `signoff` check | Tile | Top |
 | --- | --- | --- |
-| full run | `SIGNOFF PASS` (e26b878) | not run: the top is not yet routed |
+| full run | `SIGNOFF PASS` (e26b878) | run, not signed off: fails in slack, clocks, electrical, crossings, structure (runs/12) |
 | coverage | 100% lines, 100% branches | 99.5% lines, 98.6% branches (87d69f6) |
 | mutants | 29 of 30, 16 of 20 | 26 of 30, 18 of 20 (87d69f6, bench of e26b878); the six survivors change no port (runs/11) |
 
