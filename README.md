@@ -9,7 +9,7 @@ channel slots of Galileo E1 and GPS L1C: each tile serves 40 slots in a 3,519-cy
 chunk period, one 68-cycle pass a slot, with eight taps of BOC(1,1) and BOC(6,1)
 replicas on the pilot code and a prompt pair on the data code.
 
-![Placed top: tiles in three rows of four, memory columns west and east](runs/top_placed.png)
+![Routed top (runs/12): tiles in three rows of four, memory columns west and east](runs/top_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and [doc/integration.rst](doc/integration.rst)
