@@ -55,11 +55,10 @@ their sources.
 | mutants | 29 of 30, 16 of 20 | 26 of 30, 18 of 20 (87d69f6, bench of e26b878); the six survivors change no port (runs/11) |
 
 The project's own checks (`make checks`): the scan shift simulation passes on every
-chain of the routed tile, the four-state simulation passes at both levels, and the cell
-shares and utilization pass. On the top's global-route netlist the scan shift
-simulation failed on chains 0 and 3 because of a net-naming fault in the stitching
-script, fixed since but not yet shown on a top netlist (runs/09). Flat timing and the
-power ratios need the routed top and have not run.
+chain of the routed tile and of the routed top (all eight chains through the twelve
+tiles and the top's flops, on the 6_final netlist of runs/12), the four-state simulation
+passes at both levels, and the cell shares and utilization pass. Flat timing and the
+power ratios have not run on the routed top.
 
 ## Tools
 
