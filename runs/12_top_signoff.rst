@@ -17,7 +17,7 @@ mutants      PASS    26 of 30 and 18 of 20 (runs/11)
 gatesim      PASS
 equiv, rtl   PASS
 lvs          PASS
-drc          PASS    36 minutes; the router's own 422 M5 end-of-line marks are not among its classes
+drc          PASS    in 36 minutes, although the router reported 422 M5 end-of-line marks
 placement    PASS
 grid         PASS
 corners      PASS
