@@ -4,7 +4,8 @@ Top sign-off, first full run
 The top of runs/10 (flow of f2f3a30, RTL of 87d69f6) was taken through the finish
 stage to GDS, with the signed-off tile's GDS merged in, and ``make signoff-tcb_top``
 ran ``signoff run signoff/tcb_top.toml --record`` on it with 14 cores. This record was
-written while the run's later checks were still going. The checks that had ended:
+written while the run's later checks were still going. Slack, routing, antenna, power
+and IR drop had not reported. The checks that had ended:
 
 ===========  ======  ========================================================================
 Check        Result  What it found

@@ -26,10 +26,11 @@ of the period at SS (runs/08). Its clock tree is now placed by script, a spine f
 clock pin with a symmetric tile tree and balanced register regions (runs/10), and with
 the tile's abstract opening M4 to M6 over the tiles its global route converges to an
 overflow of 870, against 35,341 before. Detailed routing ends with 422 violations, all
-end-of-line keep-outs on M5 (runs/10). The routed top reached GDS and its first full
-`signoff` run (runs/12): LVS, equivalence, bench, coverage, mutants and gate-level
-simulation pass, while timing (-1,657 ps setup, -458.7 ps hold), clocks, slew and one
-crossing fail. `signoff/pending` lists every open item with its figure. The RTL is frozen at
+end-of-line keep-outs on M5 (runs/10). The routed top reached GDS, and its first full
+`signoff` run (runs/12) had not ended when these figures were written: DRC, LVS,
+equivalence, bench, coverage, mutants and gate-level simulation pass, while clocks,
+slew and crossings fail, and its timing reports read -1,657 ps setup and -458.7 ps
+hold. Its slack, routing, antenna, power and IR-drop checks had not reported. `signoff/pending` lists every open item with its figure. The RTL is frozen at
 commit 87d69f6 (doc/plan.rst, "RTL freeze"). Figures name the run and the commit of
 their sources.
 
@@ -50,7 +51,7 @@ their sources.
 
 | `signoff` check | Tile | Top |
 | --- | --- | --- |
-| full run | `SIGNOFF PASS` (e26b878) | run, not signed off: fails in slack, clocks, electrical, crossings, structure (runs/12) |
+| full run | `SIGNOFF PASS` (e26b878) | not signed off: fails in clocks, electrical, crossings, structure; slack, routing, antenna, power and IR drop had not reported (runs/12) |
 | coverage | 100% lines, 100% branches | 99.5% lines, 98.6% branches (87d69f6) |
 | mutants | 29 of 30, 16 of 20 | 26 of 30, 18 of 20 (87d69f6, bench of e26b878); the six survivors change no port (runs/11) |
 
