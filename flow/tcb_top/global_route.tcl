@@ -8,7 +8,11 @@
 #   - clock nets route on M4 to M7 only, the layers that the balance assumed;
 #   - the router is resistance-aware and gives the worst nets precedence in its
 #     congestion rounds (GLOBAL_ROUTE_ARGS);
-#   - setup and hold are repaired on the global routes, with incremental routes of
+#   - the clock is balanced again on the global routes (clock_rebalance.tcl), and
+#     the database is written as 5_1_grt_balanced.odb;
+#   - in a session of its own (global_route_repair.tcl; in one session with the
+#     rebalance, repair_timing stopped with EST-0104), setup and hold are repaired
+#     on the global routes, with incremental routes of
 #     the changed nets, as the flow's own step does. Its repair_design pass is left
 #     out: on this block it went through 30,000 of 86,307 nets in 35 minutes and had
 #     repaired 275, and was stopped (runs/13). The routed database before repair is
@@ -39,22 +43,5 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-
-# Setup, then hold, on the routed wires
-estimate_parasitics -global_routing
-repair_timing_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -resistance_aware \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
-
-estimate_parasitics -global_routing
-puts "After repair at global route"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-check_placement -verbose
-
-write_guides $::env(RESULTS_DIR)/route.guide
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+source $::env(TCB_ROOT)/flow/tcb_top/clock_rebalance.tcl
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_balanced.odb
