@@ -573,13 +573,19 @@ West column, about 120 um wide     ingest and sample buffer at the south-west be
                                    entry, scheduler with the context macros, code fetch with the
                                    code macros, APB block at the north-west
 Centre                             tiles in 3 rows of 4, about 62 um square at 58% utilization,
-                                   channels of at most 12 um, rows mirrored so that broadcast
-                                   and clock pins face the shared channel
+                                   10 um between columns and 21.6 um between rows, rows mirrored
+                                   so that broadcast and clock pins face the shared channel
 East column, about 170 um wide     accumulator store as two banks of four macros, add pipeline
                                    between their pin edges, result stream at the east edge
 =================================  ============================================================
 
-That gives about 570 x 285 um; the outline is taken from the first placed run. Every
+That gave about 570 x 285 um as a first estimate. The placed tiles came out 79.9 um
+square, and the die is 691.2 x 313.2 um. The channels between tile rows were first
+10.8 um. The one between rows 0 and 1 carries the clock spine and the broadcast, clock
+and context pins of eight tiles, and the global router had to detour through it: the
+spine nets came out two to three times their length and the worst setup path read
+-1,033.7 ps at global route, with an overflow of 1,291 (runs/14). At 21.6 um the same
+netlist read -340.6 ps and an overflow of 710, so the die grew by 21.6 um in height. Every
 fakeram has its pins on one edge (M4), so each macro faces a logic channel. Tiles route
 on M1 to M6. The top adds M7, which is the only signal layer over the tiles, so chain
 and broadcast wiring stays in the channels. M8 and M9 carry power.

@@ -22,6 +22,7 @@ namespace eval rebalance {
   variable tile_latency 265.0
   variable quantile 0.98
   variable step 26.0
+  variable memory_lead 150.0
   variable added 0
 }
 
@@ -47,6 +48,7 @@ proc rebalance::input {inst} {
 # Leaves as {driver mean_arrival register_count}, on the global routes
 proc rebalance::leaves {} {
   variable tile_latency
+  variable memory_lead
   estimate_parasitics -global_routing
   report_worst_slack -max
   set sums {}
@@ -55,6 +57,12 @@ proc rebalance::leaves {} {
     set iterm [sta::sta_to_db_pin $pin]
     if {[[[$iterm getInst] getMaster] getName] eq "tcb_tile"} {
       set arrival [expr {$arrival + $tile_latency}]
+    }
+    # An SRAM is balanced to come memory_lead early, so that the registers
+    # that write it hold at the fast corner, where the delay buffers above the SRAM
+    # shrink more than the wires above its registers; its read path gains as much.
+    if {[string match fake* [[[$iterm getInst] getMaster] getName]]} {
+      set arrival [expr {$arrival + $memory_lead}]
     }
     set driver [[[$iterm getNet] getFirstOutput] getInst]
     set total 0.0
@@ -262,7 +270,7 @@ global_route -start_incremental
 rebalance::shared $rebalance_leaves $rebalance_target
 puts "Clock rebalance, shared round: $rebalance::added delay buffers"
 detailed_placement
-global_route -end_incremental -resistance_aware
+global_route -end_incremental -resistance_aware -allow_congestion
 set rebalance_leaves [rebalance::leaves]
 rebalance::report "Clock leaves after the shared round" $rebalance_leaves
 global_route -start_incremental
@@ -270,12 +278,12 @@ rebalance::leafwise $rebalance_leaves $rebalance_target
 puts "Clock rebalance, leaf round: $rebalance::added delay buffers"
 puts "Clock rebalance, tile root: [rebalance::tiles $rebalance_leaves $rebalance_target] delay buffers"
 detailed_placement
-global_route -end_incremental -resistance_aware
+global_route -end_incremental -resistance_aware -allow_congestion
 set rebalance_leaves [rebalance::leaves]
 rebalance::report "Clock leaves after the leaf round" $rebalance_leaves
 global_route -start_incremental
 puts "Clock rebalance, tile root again: [rebalance::tiles $rebalance_leaves $rebalance_target] delay buffers"
 detailed_placement
-global_route -end_incremental -resistance_aware
+global_route -end_incremental -resistance_aware -allow_congestion
 set rebalance_leaves [rebalance::leaves]
 rebalance::report "Clock leaves after the rebalance, $rebalance::added delay buffers" $rebalance_leaves

@@ -40,9 +40,10 @@ export CLOCK_GATE_MIN_FLOPS = 4
 
 # Floorplan
 # West column 136 um, tile array 349.7 um, east column 179 um, with 12 um
-# between them; the height holds three tile rows with 14 um below and above.
-export DIE_AREA = 0 0 691.2 291.6
-export CORE_AREA = 1.08 1.08 690.12 290.52
+# between them; the height holds three tile rows, 21.6 um channels between them,
+# and about 14 um below and above.
+export DIE_AREA = 0 0 691.2 313.2
+export CORE_AREA = 1.08 1.08 690.12 312.12
 export FOOTPRINT_TCL = $(TCB_ROOT)/flow/tcb_top/pins.tcl
 export POST_FLOORPLAN_TCL = $(TCB_ROOT)/flow/common/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(TCB_ROOT)/flow/tcb_top/macros.tcl

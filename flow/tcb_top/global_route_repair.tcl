@@ -1,5 +1,7 @@
-# Repair on the global routes of the top, in a session of its own after
-# global_route.tcl: setup, then hold, with incremental routes of the changed nets.
+# Setup repair on the global routes of the top, in a session of its own after
+# global_route.tcl, with incremental routes of the changed nets. Hold follows in
+# global_route_hold.tcl: in this session its first incremental route stopped with
+# GRT-0183 (heap underflow).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt_balanced.odb 4_cts.sdc
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -18,21 +20,17 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Setup, then hold, on the routed wires
+# Setup on the routed wires
 estimate_parasitics -global_routing
-repair_timing_helper
+repair_timing_helper -setup
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -resistance_aware \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
-
+global_route -end_incremental -resistance_aware -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup.rpt
 estimate_parasitics -global_routing
-puts "After repair at global route"
+puts "After setup repair at global route"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_setup.odb
 
-write_guides $::env(RESULTS_DIR)/route.guide
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

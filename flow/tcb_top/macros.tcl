@@ -56,7 +56,9 @@ proc put {inst x y orientation {shift 0.0}} {
 set wide_channel 22.0
 set narrow_channel 14.0
 set tile_channel_x 10.0
-set tile_channel_y 10.8
+# The channels between tile rows carry the spine and the pins of eight tiles: at
+# 10.8 um the global router detoured the spine and the worst path read -1,034 ps.
+set tile_channel_y 21.6
 set back_gap 2.0
 
 # Tiles, three rows of four in the middle
