@@ -25,6 +25,14 @@ top GDS (12)       GDS, sign-off       -1,657.2  --        -458.7        870    
 top tree (13)      clock tree          -263.9    --        --            --        --   b44588e, placement parasitics
 top route (13)     global route        -1,033.7  --        -256.2        1,291     --   before repair; TNS -1,076,551
 top route (13)     setup repair        -831.4    --        --            --        --   TNS -823,947; hold stopped
+top route (14)     clock rebalance     -1,045.6  --        -106.4        1,291     --   b44588e, 3,615 delay buffers; TNS -1,038,840
+top route (14)     setup repair        -698.1    -441,464  -270.2        --        --   b44588e; hold stopped, GRT-0183
+trial (14)         clock tree          -245.1    --        --            --        --   rows 21.6 um apart
+trial (14)         global route        -340.6    -27,981   -123.4        710       --   before repair, 32 min
+trial (14)         clock tree          -1,083.0  --        --            --        --   soft blockage over the array
+top route (14)     clock rebalance     -324.6    --        --            710       --   8d5a785, 950 delay buffers
+top route (14)     setup repair        -199.2    -8,160    -71.1         --        --   8d5a785
+top route (14)     hold repair         -198.4    -8,852    -37.6         --        --   8d5a785, 414 hold buffers
 =================  ==================  ========  ========  ============  ========  ===  =========================
 
 Setup figures are at SS with the 5% derates and 30 ps of uncertainty. Before the
