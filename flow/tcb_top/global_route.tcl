@@ -21,9 +21,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(TCB_ROOT)/flow/tcb_top/pre_global_route.tcl
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock M4-$::env(MAX_ROUTING_LAYER)
-set_propagated_clock [all_clocks]
+source $::env(TCB_ROOT)/flow/tcb_top/route_session.tcl
 estimate_parasitics -placement
 
 pin_access
@@ -37,11 +35,5 @@ report_tns
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
 
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 source $::env(TCB_ROOT)/flow/tcb_top/clock_rebalance.tcl
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt_balanced.odb
