@@ -14,6 +14,8 @@ set pitch 50.0
 set first 21.0
 set pad 16.0
 
+# A line longer than the default buffer of 4 kB came out garbled in OpenROAD.
+fconfigure stdout -buffersize 1000000
 read_db $::env(SOURCES_DB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
