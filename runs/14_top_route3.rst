@@ -98,3 +98,63 @@ endpoints are SRAM inputs written from the result stream (67, worst -198.4 ps), 
 lost time to the SRAMs' early clock, the clock-gate enables behind ``m_axis_tready``
 (up to -47.5 ps) and four ``scan_out`` ports in the flow's constraints. About 50 hold
 endpoints remain, up to -37.6 ps, most in ``u_result_stream.output_rest``.
+
+Detailed route and sign-off
+---------------------------
+
+Detailed routing of 8d5a785 took 2 h 10 min with 8 threads, on a machine shared with
+the trials, and ended after 15 passes with 624 violations (``5_route_drc.rpt``):
+
+- 456 ``Lef58EolKeepOut`` on M5 at tile pins, 420 of them at the mirrored row-0 tiles,
+  as in runs/12 (422, all there);
+- 167 ``Metal Spacing`` on M6 between top wires and the tile's VDD strap at row 2's
+  south edge. Row 2 now sits at y = 218.16 um, a quarter of an M6 track off the phase
+  of rows 0 and 1 (the row pitch of 101.52 um is 1,586.25 tracks); a channel of
+  19.44 um, a row pitch of 99.36 um, keeps the half-track phase of the earlier rows;
+- 1 M2 spacing mark.
+
+``signoff run signoff/tcb_top.toml`` on this layout (the flow of 8d5a785 with
+``scripts/power_sources.tcl`` of 9344da8, whose sources are unchanged):
+
+===============  ============================================  =================================
+Check            runs/12 (f2f3a30)                             runs/14 (8d5a785)
+===============  ============================================  =================================
+slack, setup SS  -1,657.2 ps, 3,226 endpoints                  -189.8 ps, 221 endpoints
+slack, hold      -458.7 ps SS, -386.5 ps FF                    -9.8 ps SS, -67.8 ps FF (1,200)
+clocks           port spread 247.5 ps, slew 272 ps (1,653)     54.4 ps, 113.2 ps (1,191)
+electrical       2,772 slew pins, 77 capacitance pins          1,208 and 14
+crossings        busy flag                                     pass (its pending row removed)
+size             54,362 cells                                  54,248 cells
+ir               6.84% (50 um bumps)                           6.87% VSS, 6.40% VDD
+===============  ============================================  =================================
+
+Setup at FF now passes. The worst setup path runs from ``u_tile_11/res_out[5]`` to
+``u_accumulator.read_row[5]``, and the worst hold paths from ``m_axis_tready`` to the
+result stream's clock-gate enables. The other checks that finished pass (design,
+bench, structure, placement, equivalence, coverage, grid, parasitics, corners,
+exceptions, constraints, SDC, LVS, power, gate-level simulation, macros, RTL); the
+state of drc, routing and the rest is in the README.
+
+Repair on the extracted routes (first trial)
+--------------------------------------------
+
+``flow/tcb_top/eco.tcl`` reads the routed database, extracts it with the flow's RC
+rules at both corners, repairs slew, capacitance, setup and hold, and routes the
+touched nets again. Its first trial on this layout read -179.7 ps setup, -66.0 ps
+hold, 1,216 slew and 14 capacitance violations before repair; ``repair_design``
+repaired 981 slew pins with 435 buffers, setup repair reached -168.1 ps, and hold
+repair inserted 3,303 buffers (to -50.9 ps). That left 7,541 nets to route again, and
+its detailed route had not finished its first pass after 40 minutes when it was
+stopped at the session's end. The script is kept, not yet part of the make flow.
+
+Power grid trial
+----------------
+
+A denser grid for the IR drop (M8 and M9 straps of 2.0 um at a 6 um pitch, M5 straps
+every 2.7 um, 21-cut M6-M7 vias, a grid of the register file's own) read 13.0 mV
+(1.86%) on VSS and 8.6 mV (1.23%) on VDD, when rebuilt on the routed database of
+runs/12 and analysed with sign-off's own PSM settings, against 47.9 and 44.7 mV. Run
+from the floorplan of 8d5a785 to global route, it read -676.6 ps setup before repair
+(TNS -83,066 ps, hold -187.2 ps, overflow 735), against -340.6 ps without it: the M5
+straps take about 18% of M5 tracks in the logic areas, twice as many as before. The
+grid is not taken yet; the next trial keeps M5 at 5.4 um.

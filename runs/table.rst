@@ -33,6 +33,9 @@ trial (14)         clock tree          -1,083.0  --        --            --     
 top route (14)     clock rebalance     -324.6    --        --            710       --   8d5a785, 950 delay buffers
 top route (14)     setup repair        -199.2    -8,160    -71.1         --        --   8d5a785
 top route (14)     hold repair         -198.4    -8,852    -37.6         --        --   8d5a785, 414 hold buffers
+top route (14)     detailed route      --        --        --            710       624  15 passes, 2 h 10 min
+top GDS (14)       GDS, sign-off       -189.8    -9,156    -67.8         710       624  extracted; hold at FF
+trial (14)         global route        -676.6    -83,066   -187.2        735       --   denser power grid
 =================  ==================  ========  ========  ============  ========  ===  =========================
 
 Setup figures are at SS with the 5% derates and 30 ps of uncertainty. Before the

@@ -9,7 +9,7 @@ channel slots of Galileo E1 and GPS L1C: each tile serves 40 slots in a 3,519-cy
 chunk period, one 68-cycle pass a slot, with eight taps of BOC(1,1) and BOC(6,1)
 replicas on the pilot code and a prompt pair on the data code.
 
-![Routed top (runs/12): tiles in three rows of four, memory columns west and east](runs/top_routed.png)
+![Routed top (runs/14): tiles in three rows of four, memory columns west and east](runs/top_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and [doc/integration.rst](doc/integration.rst)
@@ -21,53 +21,48 @@ of the implementation runs.
 
 The tile is signed off: `signoff run signoff/tcb_tile.toml` gives `SIGNOFF PASS` on
 commit e26b878, with the stitching script of 4c3fa59 (runs/07 for the layout,
-runs/signoff.csv for the figures). The top is not signed off. Its RTL places within 5%
-of the period at SS (runs/08). Its clock tree is now placed by script, a spine from the
-clock pin with a symmetric tile tree and balanced register regions (runs/10), and with
-the tile's abstract opening M4 to M6 over the tiles its global route converges to an
-overflow of 870, against 35,341 before. Detailed routing ends with 422 violations, all
-end-of-line keep-outs on M5 (runs/10). The routed top reached GDS, and a complete
-`signoff` run on it (flow of f2f3a30, runs/12) ends in `SIGNOFF FAIL`: DRC, LVS,
-equivalence, bench, coverage, mutants, gate-level simulation, structure and 12 more
-checks pass; slack (-1,657 ps setup, -458.7 ps hold at SS), clocks, electrical,
-crossings, routing (422 M5 end-of-line marks) and IR drop fail, and the power check
-had a wrong workload name in that run and passes since. runs/13 reads the timing miss:
-long M2 and M3 detours of the global router and clock leaves on M2 and M3, with no
-repair at the route stage. `signoff/pending` lists every open item with its figure.
-The RTL is frozen at commit 87d69f6 (doc/plan.rst, "RTL freeze"), with one later
-change that a sign-off report asked for (b44588e, the busy flag's crossing), which the
-routed top of runs/12 predates. A second top run on that RTL, with clock nets kept on
-M4 to M7 and a resistance-aware global route, halved the setup miss at global route
-(-1,033.7 ps against -2,294.0 ps before repair; -831.4 ps after setup repair,
-runs/13); it has not been routed in detail, and crossings passes on its tree database. Figures name the run and the commit of
-their sources.
+runs/signoff.csv for the figures). The top is not signed off. Its latest layout is
+the third routed top (flow of 8d5a785, runs/14): 21.6 um channels between the tile
+rows, where 10.8 um had made the global router detour the clock spine and the
+tiles' nets, and a clock tree balanced again on the global routes. On it `signoff run
+signoff/tcb_top.toml` gives setup -189.8 ps at SS (221 endpoints; -1,657.2 ps on the
+first routed top, runs/12) and hold -67.8 ps at FF (1,200 endpoints). Crossings, LVS,
+equivalence, bench, coverage, gate-level simulation, power and the other checks listed
+in runs/14 pass; slack, clocks (port spread 54.4 ps, clock-pin slew 113 ps), electrical
+(1,208 slew pins), size (54,248 cells) and IR drop (6.87% at the south-west register
+file) fail, and detailed routing left 624 violations (runs/14). `signoff/pending` lists
+every open item with its figure. The RTL is frozen at commit 87d69f6 (doc/plan.rst,
+"RTL freeze"), with one later change that a sign-off report asked for (b44588e, the
+busy flag's crossing), which the third routed top includes. Figures name the run and
+the commit of their sources.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Core clock, tile | 888.9 ps at SS | routed and extracted: +27.1 ps setup, +2.9 ps hold | runs/signoff.csv, e26b878 |
 | Core clock, top, placed | within 44 ps (5%) | -37.7 ps, 25 endpoints | runs/08, 87d69f6 |
-| Core clock, top, routed | 888.9 ps at SS | extracted: -1,657 ps setup at SS, -458.7 ps hold at SS, -386.5 ps at FF | runs/12, f2f3a30 |
+| Core clock, top, routed | 888.9 ps at SS | extracted: -189.8 ps setup at SS, hold -9.8 ps at SS and -67.8 ps at FF | runs/14, 8d5a785 |
 | Pass length (`slot_cycles`) | at most 68 | 68 | top bench, run `saturated` |
 | Input stalls at 81.84 Msps | 0 | 0 | top bench, run `full` |
-| SLVT share | at most 32% | tile 12.5%, top 4.6%, block 10.9% | `scripts/cell_shares.py` on the routed tile and the top's global route |
-| Flops behind clock gates | at least 90% | tile 98.2%, top 95.2%, block 97.5% | `scripts/cell_shares.py` |
+| SLVT share | at most 32% | tile 12.5%, top 5.3%, block 11.2% | `scripts/cell_shares.py` on the routed tile and the third routed top (runs/14, 8d5a785) |
+| Flops behind clock gates | at least 90% | tile 98.2%, top 95.1%, block 97.5% | `scripts/cell_shares.py`, runs/14 (8d5a785) |
 | Tile start utilization | 58% | 57.3% | `scripts/utilization.py`, runs/07 |
-| Static IR drop | 1% tile, 2% top | tile 0.38%; top 20.86% (VSS) with 100 um bumps, 6.84% with the 50 um bumps now planned, both at the south-west register file (grid average 1.16%) | `signoff`, runs/07 and runs/12 (f2f3a30) |
-| Top cells | 48,000 (1.5 x planned) | 60,642 synthesized | runs/08 |
-| Insertion delay, skew | 595 ps, 100 ps | extracted, flat: tile registers up to 1,147.9 ps at SS, block skew 586.5 ps, port-register spread 262.3 ps (at most 25) | `scripts/flat_timing.py`, runs/12 (f2f3a30) |
+| Static IR drop | 1% tile, 2% top | tile 0.38%; top 6.87% (VSS) and 6.40% (VDD) at the south-west register file with 50 um bumps | `signoff`, runs/07 and runs/14 (8d5a785) |
+| Top cells | 48,000 (1.5 x planned) | 60,642 synthesized; 54,248 at sign-off, buffers and ties aside | runs/08, runs/14 |
+| Insertion delay, skew | 595 ps, 100 ps | extracted, flat: tile registers up to 798.6 ps at SS, block skew 268.6 ps (SS) and 244.5 ps (FF), port-register spread 51.5 ps (SS) and 91.1 ps (FF, at most 25) | `scripts/flat_timing.py`, runs/14 (8d5a785) |
 | Idle and quarter-load power | 15% and 40% of full | block (top and 12 tiles): 11.2% and 37.2% (139.06, 51.70 and 15.60 mW of standard cells) | `scripts/power_ratio.py`, runs/12 (f2f3a30) |
 
 | `signoff` check | Tile | Top |
 | --- | --- | --- |
-| full run | `SIGNOFF PASS` (e26b878) | `SIGNOFF FAIL` on the layout of f2f3a30: 20 checks pass; slack, clocks, electrical, crossings, routing, size and IR drop fail (runs/12) |
+| full run | `SIGNOFF PASS` (e26b878) | `SIGNOFF FAIL` on the layout of 8d5a785 (runs/14); on f2f3a30 (runs/12) 20 checks passed and slack, clocks, electrical, crossings, routing, size and IR drop failed |
 | coverage | 100% lines, 100% branches | 99.5% lines, 98.6% branches (87d69f6) |
 | mutants | 29 of 30, 16 of 20 | 26 of 30, 18 of 20 (87d69f6, bench of e26b878); the six survivors change no port (runs/11) |
 
-The project's own checks (`make checks`): the scan shift simulation passes on every
-chain of the routed tile and of the routed top (all eight chains through the twelve
-tiles and the top's flops, on the 6_final netlist of runs/12), the four-state simulation
-passes at both levels, the cell shares, utilization and power ratios pass, and flat
-timing fails on the routed top of runs/12 (figures above).
+The project's own checks (`make checks`) on the third routed top (runs/14, 8d5a785):
+the scan shift simulation passes on every chain of the routed tile and of the routed
+top (all eight chains through the twelve tiles and the top's flops, on the 6_final
+netlist), the four-state simulation passes at both levels, and the cell shares and
+utilization pass. The power ratios passed on the first routed top (runs/12) and were
+not run again on this layout. Flat timing: see the table above.
 
 ## Tools
 
