@@ -77,7 +77,7 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | --- | --- |
 | `make test` | the test command of CI: model self-test, `signoff` lock, design, bench, mutants and coverage at both levels, `signoff --early` at both levels (the top on its synthesis against the tile's placed views), the tile's flow through placement and the floorplan check |
 | `make vectors` | regenerates every file in `tests/cases/` from the model |
-| `make flow-tcb_tile-place`, `make flow-tcb_top-place` | flow of one level up to placement; `-synth`, `-floorplan`, `-cts`, `-route`, `-finish` for the other stages |
+| `make flow-tcb_tile-place`, `make flow-tcb_top-place` | flow of one level up to placement; `-synth`, `-floorplan`, `-cts`, `-route`, `-finish` for the other stages, and `-groute` for the top's global route with its clock rebalance and repair |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` at each level and the project's own checks (`make checks`); it fails if any part fails |
 | `make checks` | the project's own checks: four-state, scan shift, cell shares, flat timing, power ratios, utilization |
 
