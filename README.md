@@ -49,7 +49,7 @@ the commit of their sources.
 | Static IR drop | 1% tile, 2% top | tile 0.38%; top 6.87% (VSS) and 6.40% (VDD) at the south-west register file with 50 um bumps | `signoff`, runs/07 and runs/14 (8d5a785) |
 | Top cells | 48,000 (1.5 x planned) | 60,642 synthesized; 54,248 at sign-off, buffers and ties aside | runs/08, runs/14 |
 | Insertion delay, skew | 595 ps, 100 ps | extracted, flat: tile registers up to 798.6 ps at SS, block skew 268.6 ps (SS) and 244.5 ps (FF), port-register spread 51.5 ps (SS) and 91.1 ps (FF, at most 25) | `scripts/flat_timing.py`, runs/14 (8d5a785) |
-| Idle and quarter-load power | 15% and 40% of full | block (top and 12 tiles): 11.2% and 37.2% (139.06, 51.70 and 15.60 mW of standard cells) | `scripts/power_ratio.py`, runs/12 (f2f3a30) |
+| Idle and quarter-load power | 15% and 40% of full | block (top and 12 tiles): 11.5% and 37.3% (138.76, 51.74 and 15.93 mW of standard cells) | `scripts/power_ratio.py`, runs/14 (8d5a785) |
 
 | `signoff` check | Tile | Top |
 | --- | --- | --- |
@@ -61,8 +61,7 @@ The project's own checks (`make checks`) on the third routed top (runs/14, 8d5a7
 the scan shift simulation passes on every chain of the routed tile and of the routed
 top (all eight chains through the twelve tiles and the top's flops, on the 6_final
 netlist), the four-state simulation passes at both levels, and the cell shares and
-utilization pass. The power ratios passed on the first routed top (runs/12) and were
-not run again on this layout. Flat timing: see the table above.
+utilization pass, and so do the power ratios. Flat timing fails (see the table above).
 
 ## Tools
 
