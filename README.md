@@ -30,7 +30,9 @@ first routed top, runs/12) and hold -67.8 ps at FF (1,200 endpoints). Crossings,
 equivalence, bench, coverage, gate-level simulation, power and the other checks listed
 in runs/14 pass; slack, clocks (port spread 54.4 ps, clock-pin slew 113 ps), electrical
 (1,208 slew pins), size (54,248 cells) and IR drop (6.87% at the south-west register
-file) fail, and detailed routing left 624 violations (runs/14). `signoff/pending` lists
+file) fail. Detailed routing left 624 violations (runs/14); the run's drc and routing
+checks, and its closing verdict, had not finished when these figures were written, so
+they are not reported for this layout (on runs/12, drc passed and routing failed). `signoff/pending` lists
 every open item with its figure. The RTL is frozen at commit 87d69f6 (doc/plan.rst,
 "RTL freeze"), with one later change that a sign-off report asked for (b44588e, the
 busy flag's crossing), which the third routed top includes. Figures name the run and
