@@ -30,9 +30,10 @@ first routed top, runs/12) and hold -67.8 ps at FF (1,200 endpoints). Crossings,
 equivalence, bench, coverage, gate-level simulation, power and the other checks listed
 in runs/14 pass; slack, clocks (port spread 54.4 ps, clock-pin slew 113 ps), electrical
 (1,208 slew pins), size (54,248 cells) and IR drop (6.87% at the south-west register
-file) fail. Detailed routing left 624 violations (runs/14); the run's drc and routing
-checks, and its closing verdict, had not finished when these figures were written, so
-they are not reported for this layout (on runs/12, drc passed and routing failed). `signoff/pending` lists
+file) fail, and routing fails on the 624 violations that detailed routing left
+(runs/14). DRC passes. The run ends in `SIGNOFF FAIL` with 22 checks passed; it also
+failed crossings, only because a pending row for it was still listed (the check passes
+on this layout, and the row has since been removed). `signoff/pending` lists
 every open item with its figure. The RTL is frozen at commit 87d69f6 (doc/plan.rst,
 "RTL freeze"), with one later change that a sign-off report asked for (b44588e, the
 busy flag's crossing), which the third routed top includes. Figures name the run and
@@ -55,7 +56,7 @@ the commit of their sources.
 
 | `signoff` check | Tile | Top |
 | --- | --- | --- |
-| full run | `SIGNOFF PASS` (e26b878) | `SIGNOFF FAIL` on the layout of 8d5a785 (runs/14); on f2f3a30 (runs/12) 20 checks passed and slack, clocks, electrical, crossings, routing, size and IR drop failed |
+| full run | `SIGNOFF PASS` (e26b878) | `SIGNOFF FAIL` on the layout of 8d5a785 (runs/14): 22 checks pass, DRC and LVS among them; slack, clocks, electrical, routing, size and IR drop fail, and crossings only for its stale pending row |
 | coverage | 100% lines, 100% branches | 99.5% lines, 98.6% branches (87d69f6) |
 | mutants | 29 of 30, 16 of 20 | 26 of 30, 18 of 20 (87d69f6, bench of e26b878); the six survivors change no port (runs/11) |
 
