@@ -132,8 +132,11 @@ Setup at FF now passes. The worst setup path runs from ``u_tile_11/res_out[5]`` 
 ``u_accumulator.read_row[5]``, and the worst hold paths from ``m_axis_tready`` to the
 result stream's clock-gate enables. The other checks that finished pass (design,
 bench, structure, placement, equivalence, coverage, grid, parasitics, corners,
-exceptions, constraints, SDC, LVS, power, gate-level simulation, macros, RTL); the
-state of drc, routing and the rest is in the README.
+exceptions, constraints, SDC, LVS, power, gate-level simulation, macros, RTL), and so
+do mutants and drc. Routing fails on the 456 end-of-line and 169 spacing marks above
+(the check counts 168 on M6). The run took 1 h 35 min with 7 jobs and ended in
+``SIGNOFF FAIL`` with 22 checks passed; crossings failed only because its pending row
+was still listed, and the row is removed.
 
 Repair on the extracted routes (first trial)
 --------------------------------------------
