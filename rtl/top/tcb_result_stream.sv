@@ -2,7 +2,8 @@
 // A scanner looks at one group of 32 pending bits a cycle and offers the lowest pending slot
 // of the group as a claim. A granted claim reads the row into the prefetch buffer two cycles
 // later, and the output buffer takes it when the previous result has left, so results follow
-// each other without a gap while m_axis_tready is high.
+// each other without a gap while m_axis_tready is high. A register slice at the port (a port
+// and a skid register of one beat each) keeps m_axis_tready to the east edge.
 module tcb_result_stream #(
   parameter  int TAPS        = 8,
   localparam int VECTOR_BITS = tcb_top_pkg::vector_bits(TAPS)
@@ -109,6 +110,7 @@ module tcb_result_stream #(
   logic                   prefetch_release;
   logic                   output_valid;
   logic                   output_last;
+  logic                   output_ready;
 
   assign claim_request = candidate_valid & ~claim_pending & ~prefetch_valid;
 
@@ -123,7 +125,7 @@ module tcb_result_stream #(
       prefetch_valid <= 1'b0;
     end else begin
       claim_pending  <= (claim_pending & ~result_load) | claim_grant;
-      prefetch_valid <= prefetch_hold & ~(m_axis_tready & prefetch_release);
+      prefetch_valid <= prefetch_hold & ~(output_ready & prefetch_release);
     end
   end
 
@@ -145,9 +147,9 @@ module tcb_result_stream #(
                  result_slot};
   end
 
-  // Output buffer; its low 64 bits are the port register. m_axis_tready only opens the
-  // clock gate and clears prefetch_valid, each through one gate, because the port budget
-  // leaves it little of the cycle. Inside the gated domain a valid buffer has transferred.
+  // Output buffer; its low 64 bits are the beat offered to the port stage. It moves on
+  // output_ready, a registered flag of the port stage. Inside the gated domain a valid
+  // buffer has handed its beat over.
   logic [3:0]             output_beat;
   logic                   output_idle_enable;
   logic                   output_enable;
@@ -157,7 +159,7 @@ module tcb_result_stream #(
   logic [VECTOR_BITS-1:0] output_rest;
 
   assign output_idle_enable = ~rst_n | (prefetch_valid & ~output_valid);
-  assign output_enable      = output_idle_enable | (output_valid & m_axis_tready);
+  assign output_enable      = output_idle_enable | (output_valid & output_ready);
   assign output_reload      = prefetch_valid & (~output_valid | output_last);
 
   tcb_clock_gate u_output_gate (
@@ -203,8 +205,75 @@ module tcb_result_stream #(
     end
   end
 
-  assign m_axis_tdata  = output_port;
-  assign m_axis_tvalid = output_valid;
-  assign m_axis_tlast  = output_last;
+  // Port stage: a register slice of a port and a skid register. In the third routed top
+  // m_axis_tready drove the enables of the output buffer's 40 clock-gate copies across the
+  // east column, and those enables failed setup at SS and hold at FF at once. Here it
+  // reaches only the port registers' clock gate and the skid flag. The skid register is
+  // empty whenever the output buffer may hand over a beat, and catches that beat while the
+  // port stalls; the port register takes the skid's beat first. Results keep one beat a
+  // cycle while m_axis_tready is high, one cycle later than without the slice.
+  logic        port_load;
+  logic        port_enable;
+  logic        port_clk;
+  logic        port_valid;
+  logic        port_last;
+  logic [63:0] port_data;
+  logic        skid_clk;
+  logic        skid_valid;
+  logic        skid_last;
+  logic [63:0] skid_data;
+
+  assign output_ready = ~skid_valid;
+  assign port_load    = m_axis_tready | ~port_valid;
+  assign port_enable  = ~rst_n | port_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else if (skid_valid) begin
+      skid_valid <= ~port_load;
+    end else begin
+      skid_valid <= output_valid & ~port_load;
+    end
+  end
+
+  tcb_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (output_ready),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_last <= output_last;
+    skid_data <= output_port;
+  end
+
+  tcb_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_enable),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      port_last  <= 1'b0;
+      port_data  <= '0;
+    end else if (skid_valid) begin
+      port_valid <= 1'b1;
+      port_last  <= skid_last;
+      port_data  <= skid_data;
+    end else begin
+      port_valid <= output_valid;
+      port_last  <= output_last;
+      port_data  <= output_port;
+    end
+  end
+
+  assign m_axis_tdata  = port_data;
+  assign m_axis_tvalid = port_valid;
+  assign m_axis_tlast  = port_last;
 
 endmodule
