@@ -443,6 +443,12 @@ never holds up the samples: a stalled ``m_axis_tready`` only leads to overruns. 
 ``m_axis_tready`` high, a chunk period carries about 270 results, far more epochs than
 one chunk can hold.
 
+A register slice stands at the port: a port register and a skid register of one beat
+each. ``m_axis_tready`` reaches only the port registers' clock gate and the skid flag at
+the east edge, and the output buffer moves on the registered skid-empty flag, so no path
+from the port crosses the east column. The slice adds one cycle of latency and keeps one
+beat a cycle.
+
 APB handshake
 ~~~~~~~~~~~~~
 
@@ -630,4 +636,11 @@ b44588e    ``u_regs.core_busy`` is a       sign-off's crossings check on the fir
            the handshake state             ``u_apb`` took logic on two state bits, which
                                            can glitch. Same value in every cycle as
                                            ``state != IDLE`` before.
+c7ad324    Register slice at the result    sign-off of the third routed top (runs/14):
+           stream's port (a port and a     ``m_axis_tready`` drove the enables of the
+           skid register of one beat)      output buffer's 40 clock-gate copies across the
+                                           east column, which failed hold at FF (-67.8 ps)
+                                           and setup at SS (-22 ps) on the same endpoints.
+                                           One cycle more latency, same throughput; the
+                                           top bench passes.
 =========  ==============================  ================================================

@@ -2,6 +2,25 @@
 source $::env(TCB_ROOT)/flow/common/cts_pre.tcl
 source $::env(TCB_ROOT)/flow/tcb_top/gate_clusters.tcl
 
+# Gate strength by the sinks that each gate or copy drives after the split. The
+# gates drive their registers without a tree, and on the third routed top 1,191
+# clock pins had over 60 ps of slew at TT (runs/14), 480 of them the flag groups'
+# generation registers, whose gates the strength rule before the split had left
+# weak. Every gate with more than 12 sinks is now the strongest plain gate.
+set gates_strengthened 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![string match ICG* $name] || $name eq "ICGx5_ASAP7_75t_R"} {
+    continue
+  }
+  set sinks [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+  if {$sinks > 12} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
+    incr gates_strengthened
+  }
+}
+puts "Clock gates strengthened after the split: $gates_strengthened"
+
 # SRAM clock pins leave the tree for now
 # On one macro tree with the tiles, the builder clocks the SRAMs well before the
 # flops around them. They are hung on the register tree once it is built.

@@ -58,24 +58,47 @@ set narrow_channel 14.0
 set tile_channel_x 10.0
 # The channels between tile rows carry the spine and the pins of eight tiles: at
 # 10.8 um the global router detoured the spine and the worst path read -1,034 ps.
-set tile_channel_y 21.6
+# The rows are set below, each on an M6 track phase of its own.
 set back_gap 2.0
 
 # Tiles, three rows of four in the middle
 # Tile pins for broadcast and clock are on the tile's south edge. Row 0 is
 # mirrored so that it and row 1 face the channel between them; row 2 faces the
 # channel below it.
+#
+# Each row's y also sets where the top's M6 tracks (0.064 um pitch, offset 0.016)
+# cross the tiles' M5 pins, which reach 0.096 um in from the edge. A via to M6
+# covers 0.027 um of M5 each side of its track, and one that reaches past a pin's
+# inner end breaks M5's end-of-line rule. A row at 2.16 um times k has its track
+# 0.048 um in when k is 2 modulo 4; the mirrored row, with its half M4 track of
+# shift, has it 0.040 um in when k is 1 modulo 4. With rows 101.52 um apart the
+# mirrored row 0 had its track 0.072 um in, and row 2's usable track lay beside
+# the top's M6 strap: 456 end-of-line and 167 spacing marks (runs/14). The rows
+# now step 105.84 and 103.68 um, which leaves channels of 25.92 and 23.76 um.
 set tiles [macros_of tcb_tile {u_tile_(\d+)$}]
 lassign [macro_size [dict get $tiles 0]] tile_width tile_height
+set row_steps {0 49 97}
+set row_phases {1 2 2}
 set west_width 136.0
 set array_left [expr {$core_left + $west_width + 12.0}]
-set array_height [expr {3 * $tile_height + 2 * $tile_channel_y}]
-set array_bottom [expr {$core_bottom + ($core_top - $core_bottom - $array_height) / 2}]
+set array_height [expr {[lindex $row_steps end] * 2.16 + $tile_height}]
+set k0 [expr {int(floor(($core_bottom + ($core_top - $core_bottom - $array_height) / 2) / 2.16))}]
+while {$k0 % 4 != [lindex $row_phases 0]} {
+  incr k0 -1
+}
+foreach step $row_steps phase $row_phases {
+  if {($k0 + $step) % 4 != $phase} {
+    error "tile row at 2.16 um x [expr {$k0 + $step}] is off its M6 track phase"
+  }
+}
+if {$k0 * 2.16 < $core_bottom || ($k0 + [lindex $row_steps end]) * 2.16 + $tile_height > $core_top} {
+  error "tile array does not fit the core"
+}
 dict for {index tile} $tiles {
   set row [expr {$index / 4}]
   set column [expr {$index % 4}]
   set x [expr {$array_left + $column * ($tile_width + $tile_channel_x)}]
-  set y [expr {$array_bottom + $row * ($tile_height + $tile_channel_y)}]
+  set y [expr {($k0 + [lindex $row_steps $row]) * 2.16}]
   if {$row == 0} {
     put $tile $x $y MX 0.024
   } else {
