@@ -36,6 +36,12 @@ top route (14)     hold repair         -198.4    -8,852    -37.6         --     
 top route (14)     detailed route      --        --        --            710       624  15 passes, 2 h 10 min
 top GDS (14)       GDS, sign-off       -189.8    -9,156    -67.8         710       624  extracted; hold at FF
 trial (14)         global route        -676.6    -83,066   -187.2        735       --   denser power grid
+top tree (15)      clock tree          -143.5    --        --            --        --   c7ad324 RTL, 5,025 hold buffers
+top route (15)     global route        -338.4    -101,971  -61.1         5         --   439ab7b, before repair
+top route (15)     clock rebalance     -341.0    -123,854  -29.5         --        --   827 delay buffers
+top route (15)     setup repair        -240.4    -2,942    -29.3         --        --   worst at scan_out
+top route (15)     hold repair         -241.8    -3,354    -26.8         --        --   8,902 hold buffers, 25 ps
+top route (15)     detailed route      --        --        --            5         0    8 passes, 1 h 30 min
 =================  ==================  ========  ========  ============  ========  ===  =========================
 
 Setup figures are at SS with the 5% derates and 30 ps of uncertainty. Before the
