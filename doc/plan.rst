@@ -579,7 +579,7 @@ West column, about 120 um wide     ingest and sample buffer at the south-west be
                                    entry, scheduler with the context macros, code fetch with the
                                    code macros, APB block at the north-west
 Centre                             tiles in 3 rows of 4, about 62 um square at 58% utilization,
-                                   10 um between columns and 21.6 um between rows, rows mirrored
+                                   10 um between columns and 25.92 and 23.76 um between rows, rows mirrored
                                    so that broadcast and clock pins face the shared channel
 East column, about 170 um wide     accumulator store as two banks of four macros, add pipeline
                                    between their pin edges, result stream at the east edge
@@ -591,7 +591,13 @@ square, and the die is 691.2 x 313.2 um. The channels between tile rows were fir
 and context pins of eight tiles, and the global router had to detour through it: the
 spine nets came out two to three times their length and the worst setup path read
 -1,033.7 ps at global route, with an overflow of 1,291 (runs/14). At 21.6 um the same
-netlist read -340.6 ps and an overflow of 710, so the die grew by 21.6 um in height. Every
+netlist read -340.6 ps and an overflow of 710, so the die grew by 21.6 um in height. The
+rows' heights also set where the top's M6 tracks cross the tiles' M5 pins: at a row pitch
+of 101.52 um the mirrored row 0 and row 2 left 623 end-of-line and spacing marks at the
+tile pins. The rows now stand at 2.16 um times k, with k chosen for each row's track
+phase, 105.84 and 103.68 um apart (channels of 25.92 and 23.76 um), and detailed routing
+ends clean (runs/15). The row channels hold the clock spine, its buffers and logic, so
+they are not plain channels; the 12 um bound holds between the tile columns. Every
 fakeram has its pins on one edge (M4), so each macro faces a logic channel. Tiles route
 on M1 to M6. The top adds M7, which is the only signal layer over the tiles, so chain
 and broadcast wiring stays in the channels. M8 and M9 carry power.

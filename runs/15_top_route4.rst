@@ -136,6 +136,12 @@ ir               6.87% VSS, 6.40% VDD                          1.85% VSS, 1.14% 
 size             54,248 cells                                  54,446 cells
 ===============  ============================================  ============================================
 
+DRC passes, and routing's checks pass; the run ends in ``SIGNOFF FAIL`` with 23 checks
+passed, open on slack, clocks, electrical and size. Routing and IR drop failed only on
+their pending rows, which no longer had a miss under them and are removed. Mutants
+(26 of 30 and 18 of 20, the six survivors of runs/11), coverage (99.5% of lines,
+98.6% of branches), bench, equivalence, crossings, LVS and gate-level simulation pass.
+
 IR drop passes at both rails (13.0 mV on VSS, 8.0 mV on VDD, fed at the 333 points
 under the bumps); the check fails only on its pending row, which is removed. The
 worst setup path still runs from ``u_tile_11/res_out[5]`` to

@@ -17,17 +17,17 @@ tcb_top,bench_input_stall_cycles,0
 tcb_top,bench_slot_cycles,68
 tcb_top,bench_window_end_ns,206234
 tcb_top,bench_window_start_ns,196850
-tcb_top,cell_area_um2,10119.6
+tcb_top,cell_area_um2,11043.7
 tcb_top,core_area_um2,214319
 tcb_top,die_area_um2,216484
-tcb_top,excepted_endpoints,27506
+tcb_top,excepted_endpoints,27682
 tcb_top,exceptions,13
-tcb_top,hold_slack_ns,-0.067784
+tcb_top,hold_slack_ns,-0.066518
 tcb_top,max_delays_ns,5.8889
 tcb_top,multicycles,3
 tcb_top,period_ns,0.8889
-tcb_top,power_mw,266.341
-tcb_top,setup_slack_ns,-0.189827
-tcb_top,synth_cells,60592
-tcb_top,timed_endpoints,84513
-tcb_top,wire_length_um,1.60483e+06
+tcb_top,power_mw,266.406
+tcb_top,setup_slack_ns,-0.204603
+tcb_top,synth_cells,60657
+tcb_top,timed_endpoints,85041
+tcb_top,wire_length_um,1.52916e+06
