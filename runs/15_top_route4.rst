@@ -179,3 +179,17 @@ On this layout and the signed-off tile (``make checks``, run target by target):
 
 Continuous integration (``.ci/run``, ``make test``) passed on 7f16dfa in 20 min with
 an empty ``HOME``.
+
+Repair on the extracted routes (second trial)
+---------------------------------------------
+
+``flow/tcb_top/eco.tcl`` was run once more, in a scratch folder, on this run's
+``5_3_fillcell.odb`` with its names mended as ``names.tcl`` does (3,914), 8 threads.
+On the flow's own extraction it read setup -217.4 ps, hold -66.0 ps, 1,267 slew and 9
+capacitance violations. ``repair_design`` repaired 1,023 nets (422 buffers, 126
+resized), setup repair reached -152.5 ps at a bank SRAM (17 endpoints, -1,215.8 ps in
+all), and hold repair inserted 146 buffers and left ``u_result_stream.skid_valid`` at
+-34.2 ps against its 5 ps margin. That left 1,442 nets to route again. Its detailed
+route counted 2,638,800 violations half-way through its first pass, 18 minutes in, so
+it was stopped: the round does not yet keep the untouched routes. The script stays out
+of the make flow, and the layout of this run is the one without it.

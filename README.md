@@ -46,8 +46,8 @@ their sources.
 | Core clock, tile | 888.9 ps at SS | routed and extracted: +27.1 ps setup, +2.9 ps hold | runs/signoff.csv, e26b878 |
 | Core clock, top, placed | within 44 ps (5%) | -37.7 ps, 25 endpoints | runs/08, 87d69f6 |
 | Core clock, top, routed | 888.9 ps at SS | extracted: -204.6 ps setup at SS (95 endpoints), -5.3 ps at TT; hold passes at SS, -30.4 ps at TT and -66.5 ps at FF (48 endpoints) | runs/15, 3d8c78a |
-| Pass length (`slot_cycles`) | at most 68 | 68 | top bench, run `saturated` |
-| Input stalls at 81.84 Msps | 0 | 0 | top bench, run `full` |
+| Pass length (`slot_cycles`) | at most 68 | 68 | top bench, run `saturated` (c7ad324) |
+| Input stalls at 81.84 Msps | 0 | 0 | top bench, run `full` (c7ad324) |
 | SLVT share | at most 32% | tile 12.5%, top 4.5%, block 10.9% | `scripts/cell_shares.py` on the routed tile and the fourth routed top (runs/15, 3d8c78a) |
 | Flops behind clock gates | at least 90% | tile 98.2%, top 95.2%, block 97.5% | `scripts/cell_shares.py`, runs/15 (3d8c78a) |
 | Tile start utilization | 58% | 57.3% | `scripts/utilization.py`, runs/07 |
