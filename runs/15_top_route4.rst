@@ -189,7 +189,7 @@ On the flow's own extraction it read setup -217.4 ps, hold -66.0 ps, 1,267 slew 
 capacitance violations. ``repair_design`` repaired 1,023 nets (422 buffers, 126
 resized), setup repair reached -152.5 ps at a bank SRAM (17 endpoints, -1,215.8 ps in
 all), and hold repair inserted 146 buffers and left ``u_result_stream.skid_valid`` at
--34.2 ps against its 5 ps margin. That left 1,442 nets to route again. Its detailed
+-34.2 ps in its report. That left 1,442 nets to route again. Its detailed
 route counted 2,638,800 violations half-way through its first pass, 18 minutes in, so
-it was stopped: the round does not yet keep the untouched routes. The script stays out
+it was stopped; the cause was not looked into. The script stays out
 of the make flow, and the layout of this run is the one without it.
