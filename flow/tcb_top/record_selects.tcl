@@ -1,9 +1,8 @@
 # Record selects placed beside the middle tile row, fixed before global placement
 # Each record bit's select takes that bit from all three rows, and the middle row's pin
 # is the median of the three. Left to the placer, the selects spread over the east
-# column and 658 record nets went round the east tile column (runs/16). A hook for
-# PRE_GLOBAL_PLACE_SKIP_IO_TCL; its placement passed in a trial and has not been routed,
-# so the top's configuration does not name it yet (runs/16).
+# column and 658 record nets went round the east tile column (runs/16). The top's
+# PRE_GLOBAL_PLACE_SKIP_IO_TCL; the lane lies in the 12 um channel east of the array.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tiles {}
