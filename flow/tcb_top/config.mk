@@ -56,10 +56,6 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = clk {4 5 6} pclk {7}
 export POST_GLOBAL_PLACE_TCL = $(TCB_ROOT)/flow/common/scan_stitch.tcl
-# The record selects are placed beside the middle tile row's result pins and fixed
-# before global placement (record_selects.tcl): left to the placer, they spread over
-# the east column and 658 record nets went round the east tile column (runs/16).
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TCB_ROOT)/flow/tcb_top/record_selects.tcl
 
 # Clock tree and repair
 export PRE_CTS_TCL = $(TCB_ROOT)/flow/tcb_top/cts_pre.tcl

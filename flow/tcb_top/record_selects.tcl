@@ -1,8 +1,11 @@
 # Record selects placed beside the middle tile row, fixed before global placement
 # Each record bit's select takes that bit from all three rows, and the middle row's pin
 # is the median of the three. Left to the placer, the selects spread over the east
-# column and 658 record nets went round the east tile column (runs/16). The top's
+# column and 658 record nets went round the east tile column (runs/16). A hook for
 # PRE_GLOBAL_PLACE_SKIP_IO_TCL; the lane lies in the 12 um channel east of the array.
+# Not in the flow: in a full run (runs/17) the fixed selects pulled the accumulator's
+# record registers and carry logic out of the east column, and setup after the tree
+# fell to -502.8 ps against -263.1 ps without them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tiles {}

@@ -1,0 +1,77 @@
+# Clock arrivals of the stream port registers on the detailed routes, at one corner
+# Run once for each corner (CORNERS=slow, then CORNERS=fast), each in a session
+# with only that corner loaded, on the SPEF of eco_parasitics.tcl. Writes
+# 5_4_ports_CORNER.txt: one line per port register (its name, the clock cell that
+# drives it and its arrival in ps), and the delay of one SLVT delay buffer of the
+# tree at this corner, which eco.tcl reads to bring the two port edges together.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+source $::env(TCB_ROOT)/flow/tcb_top/route_session.tcl
+read_spef $::env(RESULTS_DIR)/5_3_fillcell.spef
+source $::env(TCB_ROOT)/flow/tcb_top/clock_balance_procs.tcl
+
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+  error "eco_port_arrivals.tcl: one corner a session, got '$corner'"
+}
+
+proc pin_of {cell name} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq $name} {
+      return $pin
+    }
+  }
+  error "eco_port_arrivals.tcl: no pin $name on [get_full_name $cell]"
+}
+
+# The registers of stream_port_registers (clock_balance_procs.tcl), kept as timing
+# objects, since their names hold escaped brackets
+set out [open $::env(RESULTS_DIR)/5_4_ports_$corner.txt w]
+set count 0
+set ports [stream_port_registers]
+foreach pin [concat \
+    [get_fanout -from [get_ports {s_axis_tdata* s_axis_tvalid m_axis_tready}] -endpoints_only -flat] \
+    [get_fanin -to [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast s_axis_tready}] -startpoints_only -flat]] {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell eq ""} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  set name [$inst getName]
+  if {![dict exists $ports $name]} {
+    continue
+  }
+  dict unset ports $name
+  set arrival [get_property [pin_of $cell CLK] arrival_max_rise]
+  set leaf [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+  puts $out [list register $name [$leaf getName] $arrival]
+  incr count
+}
+if {[dict size $ports] > 0} {
+  error "eco_port_arrivals.tcl: [dict size $ports] port registers not reached"
+}
+
+# Delay of the tree's delay buffers (BUFx2 SLVT with one clock load), as measured
+set delays {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "BUFx2_ASAP7_75t_SL" || ![string match clk_*balance_* [$inst getName]]} {
+    continue
+  }
+  set load [[$inst findITerm Y] getNet]
+  if {[llength [$load getITerms]] != 2} {
+    continue
+  }
+  set cell [get_cells [$inst getName]]
+  lappend delays [expr {[get_property [pin_of $cell Y] arrival_max_rise] - [get_property [pin_of $cell A] arrival_max_rise]}]
+  if {[llength $delays] >= 200} {
+    break
+  }
+}
+if {[llength $delays] < 20 || $count < 100} {
+  error "eco_port_arrivals.tcl: $count port registers and [llength $delays] delay buffers measured"
+}
+set delays [lsort -real $delays]
+set step [lindex $delays [expr {[llength $delays] / 2}]]
+puts $out [list step $step]
+close $out
+puts [format "Port registers at %s: %d; delay buffer median %.1f ps of %d" $corner $count $step [llength $delays]]
