@@ -89,7 +89,13 @@ First review
        (sign-off) and 50.0 and 84.9 ps (flat). The pair is in the fifth top run
        (runs/16, 73d0610), where the 140 port registers lie within 4.8 ps of their mean
        on the tree's placement estimate and within 19.4 ps at SS on the flow's
-       extraction of the routes. Sign-off and FF have not been read on that layout.
+       extraction of the routes. Sign-off's ``clocks`` check on that layout (partial
+       run, runs/16) passes at SS and TT and misses at FF: ``skid_valid`` 48.3 ps from
+       the mean, against 44.4 ps, with 4 of 140 over. The east branch is mostly wire
+       and comes later at FF than at SS, so the repair stage on the routes
+       (``flow/tcb_top/eco.tcl``) now balances the port leaves on both corners'
+       extracted arrivals (runs/17: 30.3 ps predicted down to 17.6 ps on runs/16's
+       routes). Its first full run is runs/18.
    * - R10
      - A core reset in the middle of a result cuts it short without ``m_axis_tlast``.
      - low

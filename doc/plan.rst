@@ -623,6 +623,13 @@ SRAMs' inputs up to 171 ps of setup (runs/15). The fakeram views ask for 50 ps o
 at every input at every corner, which the least lead meets only in part at FF, so hold
 repair takes the rest at the pins.
 
+After detailed routing the repair stage (``flow/tcb_top/eco.tcl``, make stage ``eco``)
+reads the extracted routes: the port registers' leaves are balanced again, on the
+arrivals of both corners, each read in a session with only its corner loaded, since
+their east branch is mostly wire and comes later at FF than at SS (runs/17). Slew,
+capacitance, setup and hold are then repaired on the same parasitics and the block is
+routed again in detail.
+
 A gate copy at its largest drives 24 registers (about 14 fF of pins) and up to about
 25 fF of wire within 30 um. An ICGx8DC gives about 46 ps of clock slew at TT on that
 load, within the limit of 60 ps, where an ICGx5 gives about 75 ps.
