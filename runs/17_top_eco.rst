@@ -98,3 +98,17 @@ The stage's first run on runs/16's database, with every wire cleared, was in the
 pass of its detailed route (10% through, 2,805 violations) when the machine was shut
 down; that run and its build folder were lost. The next run of the whole flow, from an
 empty build folder, carries the stage (see the next record).
+
+Full sign-off of runs/16's layout (cut off)
+-------------------------------------------
+
+``signoff run signoff/tcb_top.toml -j 8 --record`` on runs/16's routed top (flow of
+73d0610, no repair on the routes) was also cut off by the machine's shutdown, before
+its verdict. Of the checks that had ended, size, corners, power, rtl and macros
+passed, and ir failed: the static drop on VSS was 2.04% (14.3 mV, limit 2%) at
+``clk_ports_east_27`` (508.086, 103.68), the east port branch's buffer in the channel
+between the array and the east column, while VDD passed. That point lies about 35 um
+from the nearest VSS bumps (x 515 to 527, y 65 to 77), and a VDD bump group stands
+about 20 um from it, so the drop is the far point of the VSS bump pattern over the
+accumulator's dense logic. runs/15's layout read 1.85% on VSS. The other checks did
+not end, and no report of that run remains.
