@@ -34,3 +34,23 @@ Top
 ---
 
 Flow of 7b5d636, 14 threads, started at 20:24 from synthesis.
+Every stage so far repeated runs/16's figures (flow of 73d0610 then; the flow's
+stages to detailed routing have not changed since), although runs/16 ran its stages
+before detailed routing with 8 threads:
+
+==========================================  ==========================  ==========================
+Figure                                      runs/16                     this run
+==========================================  ==========================  ==========================
+global placement                            --                          28 min 47 s
+clock-tree stage                            --                          21 min 25 s
+leaves before balance                       987, 195.3 to 681.6 ps      987, 195.3 to 681.6 ps
+hold buffers at the tree (5 ps margin)      2,827                       2,827
+global route, before repair                 -88.4 ps, hold -17.5 ps     -88.42 ps, hold -17.52 ps
+leaves on the global routes                 644 to 716 ps after 277     644.4 to 716.3 ps after 277
+                                            delay buffers               delay buffers
+after setup repair                          -163.7 ps                   -163.66 ps
+==========================================  ==========================  ==========================
+
+The flow's worst path at placement, -516.7 ps, runs from ``scan_en`` to a result
+stream register: the flow leaves ``scan_en`` free so that shift paths get hold
+repair, and sign-off holds it by case analysis in ``func``.

@@ -21,12 +21,14 @@ of the implementation runs.
 
 The tile is signed off: `signoff run signoff/tcb_tile.toml` gives `SIGNOFF PASS` on
 the tile rebuilt with the new clock tree (aa844cb, runs/16; setup +2.6 ps, hold
-+4.5 ps). The top is not signed off. Its latest
-sign-off is that of the fourth routed top (flow of 3d8c78a, runs/15): `SIGNOFF FAIL`
-with 23 checks passed, open on slack (setup -204.6 ps at SS, hold -66.5 ps at FF),
-clocks (port spread 45.9 ps at SS, clock-pin slew 236.7 ps at TT) and electrical (1,267
-slew pins on the record bus). Its cell count, 54,446, now passes the corrected limit of
-55,000.
++4.5 ps), and the same verdict with the same figures on the tile rebuilt from an empty
+build folder on a new machine (7b5d636, runs/18).
+
+The top is not signed off. Its last full sign-off verdict is that of the fourth routed
+top (flow of 3d8c78a, runs/15): `SIGNOFF FAIL` with 23 checks passed, open on slack
+(setup -204.6 ps at SS, hold -66.5 ps at FF), clocks (port spread 45.9 ps at SS,
+clock-pin slew 236.7 ps at TT) and electrical (1,267 slew pins on the record bus). Its
+cell count, 54,446, passes the corrected limit of 55,000.
 
 The fifth top run (flow of 73d0610, runs/16) carries the budgeted clock tree: a spine at
 150 um steps, the wire-matched hub tree to the tiles, one matched pair of branches for
@@ -42,8 +44,20 @@ so the 595 ps insertion limit is still missed, and the plan's clocking budget
 (doc/plan.rst) shows where. A partial sign-off (slack, clocks, electrical and size) on
 it gives setup -279.1 ps at SS on the record bus and hold -23.7 ps at FF; the clocks
 check passes the clock-pin slew and the port registers at SS and TT and misses only at
-FF (48.3 ps against 44.4, at the skid register); 920 slew pins remain; size passes.
-DRC, LVS and the other checks have not run on it.
+FF (48.3 ps against 44.4, at the skid register); 920 slew pins remain; size passes. A
+full sign-off of that layout was cut off by the machine's shutdown before its verdict
+(runs/17): size, corners, power, rtl and macros had passed, and IR drop had failed on
+VSS (2.04% against 2%, at the east port branch; VDD passes). DRC, LVS and the other
+checks did not end.
+
+The repair on the extracted routes (`flow/tcb_top/eco.tcl`: port-register balance on
+both corners' arrivals, slew and capacitance, setup, hold, and a new detailed route) is
+a make stage between detailed routing and the final stage, and has not yet finished a
+run (runs/17). The machine that held runs/16's databases was replaced, so the top is
+being rebuilt from an empty build folder with the flow of 7b5d636 (runs/18): to its
+global route and repair it has repeated runs/16's figures exactly (setup -88.4 ps and
+hold -17.5 ps before repair, -163.7 ps after setup repair, 277 rebalance buffers), and
+its detailed route and repair stage had not ended when this was written.
 
 `signoff/pending` lists every open item with its figure, and runs/16 records what
 each attempt of this round gave. The RTL is frozen at commit 87d69f6 (doc/plan.rst,
@@ -61,14 +75,14 @@ c7ad324. Figures name the run and the commit of their sources.
 | Flops behind clock gates | at least 90% | tile 98.2%, top 95.2%, block 97.5% | `scripts/cell_shares.py`, runs/15 (3d8c78a) |
 | Tile start utilization | 58% | 57.3% | `scripts/utilization.py`, runs/07 |
 | Plain channels between tiles | at most 12 um | 10 um between columns; the two row channels (25.9 and 23.8 um) hold the clock spine and 12,452 and 436 top cells (22% and 1% of their area) | `flow/tcb_top/macros.tcl`; placement of runs/16 (73d0610) |
-| Static IR drop | 1% tile, 2% top | tile 0.38%; top 1.85% (VSS) and 1.14% (VDD), fed under the 50 um bumps | `signoff`, runs/07 and runs/15 (3d8c78a) |
+| Static IR drop | 1% tile, 2% top | tile 0.38%; top 1.85% (VSS) and 1.14% (VDD) on runs/15, 2.04% on VSS (fails) on runs/16, fed under the 50 um bumps | `signoff`, runs/07, runs/15 (3d8c78a), runs/17 (cut-off run on 73d0610's layout) |
 | Top cells | 55,000 | 54,446 at sign-off, buffers and ties aside (passes) | `signoff --only size` on runs/15's layout (3d8c78a) |
 | Insertion delay, skew | 595 ps, 100 ps | extracted, flat: tile registers up to 766.8 ps at SS, block skew 216.8 ps (SS) and 197.3 ps (FF), port-register spread 50.0 ps (SS) and 84.9 ps (FF, at most 25); new tree on its placement estimate: tile registers 639.1 to 679.5 ps, block 109.9 ps, port registers within 4.8 ps of their mean | `scripts/flat_timing.py`, runs/15 (3d8c78a); runs/16 (73d0610) |
 | Idle and quarter-load power | 15% and 40% of full | block (top and 12 tiles): 11.4% and 37.2% (138.85, 51.70 and 15.80 mW of standard cells) | `scripts/power_ratio.py`, runs/15 (3d8c78a) |
 
 | `signoff` check | Tile | Top |
 | --- | --- | --- |
-| full run | `SIGNOFF PASS` (aa844cb, runs/16) | `SIGNOFF FAIL` on the layout of 3d8c78a (runs/15): 23 checks pass, DRC, LVS and mutants among them; slack, clocks, electrical and size failed, and routing and IR drop only for their stale pending rows; size passes on the same layout under the corrected limit of 55,000 |
+| full run | `SIGNOFF PASS` (aa844cb, runs/16; again from an empty build folder, 7b5d636, runs/18) | `SIGNOFF FAIL` on the layout of 3d8c78a (runs/15): 23 checks pass, DRC, LVS and mutants among them; slack, clocks, electrical and size failed, and routing and IR drop only for their stale pending rows; size passes on the same layout under the corrected limit of 55,000 |
 | coverage | 100% lines, 100% branches | 99.5% lines, 98.6% branches (c7ad324) |
 | partial run, fifth top | -- | 73d0610 (runs/16): size passes; slack, clocks (port registers at FF only) and electrical open |
 | mutants | 29 of 30, 16 of 20 | 26 of 30, 18 of 20 (c7ad324, runs/15); the six survivors are those of runs/11, which change no port |
