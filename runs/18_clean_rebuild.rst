@@ -49,8 +49,13 @@ global route, before repair                 -88.4 ps, hold -17.5 ps     -88.42 p
 leaves on the global routes                 644 to 716 ps after 277     644.4 to 716.3 ps after 277
                                             delay buffers               delay buffers
 after setup repair                          -163.7 ps                   -163.66 ps
+hold repair at 25 ps margin                 14,558 buffers in 54 min,   14,558 buffers in 62 min,
+                                            -165.5 ps, hold +6.8 ps     -165.45 ps, hold +6.84 ps
 ==========================================  ==========================  ==========================
 
 The flow's worst path at placement, -516.7 ps, runs from ``scan_en`` to a result
 stream register: the flow leaves ``scan_en`` free so that shift paths get hold
 repair, and sign-off holds it by case analysis in ``func``.
+
+Detailed routing started at the end of the global-route stage, 3 h 36 min after
+synthesis began, with 14 threads.
