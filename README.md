@@ -56,7 +56,7 @@ a make stage between detailed routing and the final stage, and has not yet finis
 run (runs/17). The machine that held runs/16's databases was replaced, so the top is
 being rebuilt from an empty build folder with the flow of 7b5d636 (runs/18): to its
 global route and repair it has repeated runs/16's figures exactly (setup -88.4 ps and
-hold -17.5 ps before repair, -163.7 ps after setup repair, 277 rebalance buffers), and
+hold -17.5 ps before repair, -163.7 ps after setup repair, 277 rebalance buffers, 14,558 hold buffers), and
 its detailed route and repair stage had not ended when this was written.
 
 `signoff/pending` lists every open item with its figure, and runs/16 records what
