@@ -59,8 +59,8 @@ repair, and sign-off holds it by case analysis in ``func``.
 
 Detailed routing started at the end of the global-route stage, 3 h 36 min after
 synthesis began, with 14 threads.
-Its first pass ended with 30,004 violations, as runs/16's did, after about 50 minutes
-with pin access; the second pass was still running 27 minutes later, when this record
+Its first two passes ended with 30,004 and 3,918 violations, as runs/16's did (the first after about 50 minutes
+with pin access, the second after 47 more); the third pass was running when this record
 was last written. The session's time ran out before detailed routing and the repair
 stage could end, so this run has no routed figures, no sign-off of the top, no views
 and no power reports. The stage stamps let ``make flow-tcb_top-finish`` go on from the
