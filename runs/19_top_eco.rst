@@ -1,0 +1,77 @@
+Rebuilt top: detailed route and the repair stage
+================================================
+
+This run goes on from runs/18 in the same build folder: the flow of 7b5d636 (no flow
+file has changed since), the top with 14 threads. ``make flow-tcb_top-route`` started
+from the global-route stage's database, then ``make flow-tcb_top-finish`` ran the
+repair stage (``eco``) and the final stage.
+
+Detailed route
+--------------
+
+The router's 15 passes repeated runs/16's counts one for one, and took 1 h 58 min with
+peak memory of 32.3 GB:
+
+=====  ===========  ============
+Pass   Violations   Time
+=====  ===========  ============
+0      30,004       48 min
+1      3,918        43 min
+2      2,602        12 min
+3      92           7 min
+4      8            4 min
+5, 6   6            16 s each
+7-14   1            4 s to 1 min 48 s
+=====  ===========  ============
+
+The flow's extraction of these routes (``eco_parasitics.tcl``) also gives runs/16's
+figures to the picosecond: setup -128.28 ps, hold -22.30 ps, total negative setup
+-451.6 ps, 922 slew and 4 capacitance violations.
+
+Repair on the extracted routes
+------------------------------
+
+This is the first run in which the repair stage got past its repair. It read the
+SPEF of the routes at both corners.
+
+=====================================  ================================================
+Step                                   Result
+=====================================  ================================================
+port-register balance                  140 registers on 14 leaves: 30.3 ps from their
+                                       mean at the worse corner before, 17.6 ps on the
+                                       measured steps after 21 SLVT delay buffers (17.0 ps
+                                       at SS, 10.1 ps at FF), three on each of the six
+                                       ingest gate leaves and one on three west cluster
+                                       buffers, as in the trial of runs/17
+``repair_design``                      853 slew and 2 capacitance violations found;
+                                       373 buffers in 853 nets, 61 cells resized
+``repair_timing -setup``               20 endpoints, 21 cells resized (17 to a faster
+                                       Vt); worst -91.96 ps at ``scan_out[3]``, which
+                                       the flow's constraints time with ``scan_en``
+                                       free, 3 endpoints left
+``repair_timing -hold`` (5 ps margin)  348 endpoints at -29.3 ps (``u_tile_8/bc_data[26]``)
+                                       before; 372 hold buffers, worst +2.89 ps after
+                                       (``u_result_stream.skid_valid``)
+legalization                           848 cells moved, at most 41.6 um
+=====================================  ================================================
+
+The repair took about 7 minutes. It changed 1,665 nets, and the wires of all 101,200
+signal nets were cleared before the detailed route, as runs/17 decided. The detailed
+route then ran its 15 passes in 1 h 52 min (peak 33.6 GB) and ended, like the first,
+with one violation:
+
+=====  ===========  ===========  ============
+Pass   First route  Repair       Repair time
+=====  ===========  ===========  ============
+0      30,004       30,559       38 min
+1      3,918        4,055        39 min
+2      2,602        2,558        14 min
+3      92           107          9 min
+4      8            16           2 min
+5, 6   6            10           3 min each
+7-14   1            1            5 s to 3 min
+=====  ===========  ===========  ============
+
+The one mark left is a metal spacing on M4 at the edge of ``u_tile_9``, on
+``tile_record[6857]`` (318.732, 288.000), as runs/16's was a spacing mark at a tile's
+edge. The whole stage took 2 h 07 min, from 04:34 to 06:42.
