@@ -75,3 +75,60 @@ Pass   First route  Repair       Repair time
 The one mark left is a metal spacing on M4 at the edge of ``u_tile_9``, on
 ``tile_record[6857]`` (318.732, 288.000), as runs/16's was a spacing mark at a tile's
 edge. The whole stage took 2 h 07 min, from 04:34 to 06:42.
+
+Sign-off of the repaired top
+----------------------------
+
+``make signoff-tcb_top JOBS=8`` started at 07:04 on the final database of this run.
+Its first groups ended as below (the figures of runs/16's layout, the same routes before
+the repair, from its partial sign-off):
+
+=====================================  ===============================  ===============================
+Item                                   runs/16, before the repair       this run, after it
+=====================================  ===============================  ===============================
+setup at SS                            -279.1 ps, 21 endpoints          -420.8 ps, 8 endpoints, -1.96 ns
+setup at TT, FF                        -81.3 ps, --                     -193.5 ps, -50.3 ps
+hold at SS                             passes                           -4.4 ps, 2 endpoints
+hold at FF                             -23.7 ps, 157 endpoints          -6.6 ps, 29 endpoints
+slew at SS (TT, FF)                    920 pins, worst 1.733 ns         718 (569, 554) pins, worst
+                                                                        1.559 ns, both at ``_64160_/C2``
+capacitance                            4 pins                           none
+port registers, SS                     pass                             49.5 ps from the mean (limit
+                                                                        44.4), 54 of 140 over
+port registers, FF                     48.3 ps, 4 of 140 over           47.5 ps, 3 of 140 over
+=====================================  ===============================  ===============================
+
+Size, design, bench, structure, placement, equivalence, crossings, coverage, grid,
+parasitics, corners, gate-level simulation, exceptions, constrained and sdc passed.
+
+What the repair did not mend
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst setup path is still the record bus, now ``u_tile_11/res_out[6]`` to
+``u_accumulator.read_row[4]``:
+
+.. code-block:: text
+
+     1    1.8134    0.0141    0.3989    0.8317 v u_tile_11/res_out[6] (tcb_tile)
+     1    2.7429    0.0180    0.0284    0.8600 v place25418/Y (BUFx2_ASAP7_75t_L)
+     1   74.2524    0.3363    0.0716    0.9316 v wire45086/Y (BUFx2_ASAP7_75t_L)
+     1    5.7200    0.0738    0.6353    1.5669 v _63319_/Y (AO222x2_ASAP7_75t_R)
+
+``repair_design`` put a BUFx2 repeater (``wire45086``) on the net, but the segment
+after it still carries 74 fF of wire, and 0.55 ns of the AO222's line is that wire's
+own delay. The repair sizes its repeaters on Steiner estimates between the pins
+(``EST-0027``: no estimated parasitics in this session), while the routes of these nets
+go round the east tile column and are several times longer, so it saw each segment
+as short. The rerouted segments took the same detours. Buffering on estimates
+therefore cannot mend this bus. The fix must either keep its routes short (layer
+ranges or routing room in the channel east of the array) or size the repeaters from
+the routed length.
+
+The port-register balance predicted 17.6 ps at both corners from the arrivals measured
+on the first routes, and sign-off reads 49.5 ps at SS and 47.5 ps at FF. The ingest
+registers, which took three delay buffers on each of their six gate leaves, now come
+last (``u_ingest.row_write_data[63]`` at 641.7 ps against a mean of 592.2 ps at SS), and
+the same lateness costs the input hold from ``s_axis_tdata`` at FF (-6.6 ps). One
+likely cause is that every wire was cleared, clock nets included, so the clock
+routes of the second detailed route are not those on which the arrivals were
+measured. This was not checked.
