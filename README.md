@@ -22,42 +22,33 @@ of the implementation runs.
 The tile is signed off: `signoff run signoff/tcb_tile.toml` gives `SIGNOFF PASS` on
 the tile rebuilt with the new clock tree (aa844cb, runs/16; setup +2.6 ps, hold
 +4.5 ps), and the same verdict with the same figures on the tile rebuilt from an empty
-build folder on a new machine (7b5d636, runs/18).
+build folder on a new machine (7b5d636, runs/18). On that build, `signoff run
+signoff/tcb_tile.toml --release` also gives `SIGNOFF PASS tcb_tile: 28 passed`
+(runs/19).
 
-The top is not signed off. Its last full sign-off verdict is that of the fourth routed
-top (flow of 3d8c78a, runs/15): `SIGNOFF FAIL` with 23 checks passed, open on slack
-(setup -204.6 ps at SS, hold -66.5 ps at FF), clocks (port spread 45.9 ps at SS,
-clock-pin slew 236.7 ps at TT) and electrical (1,267 slew pins on the record bus). Its
-cell count, 54,446, passes the corrected limit of 55,000.
+The top is not signed off. Its latest layout (runs/18 and runs/19) was rebuilt from an
+empty build folder with the flow of 7b5d636, and is the first to have been through the
+repair stage on its extracted routes (`flow/tcb_top/eco.tcl`: port-register balance,
+slew and capacitance, setup, hold, and a new detailed route, which ended with one
+spacing mark at a tile's edge). Its full sign-off (runs/19) passes size, design,
+bench, structure, placement, equivalence, crossings, coverage, grid, parasitics,
+corners, gate-level simulation, exceptions, constraints, sdc and power, and is open on:
 
-The fifth top run (flow of 73d0610, runs/16) carries the budgeted clock tree: a spine at
-150 um steps, the wire-matched hub tree to the tiles, one matched pair of branches for
-the 140 stream port registers, gate copies of 24 registers as ICGx8DC, regions of 16
-heads on ribs, SLVT delay buffers, a window target 50 ps before the latest unmovable
-leaf, and SRAM leads set from their own slacks. On its global routes it has no overflow
-and reads setup -88.4 ps and hold -17.5 ps before repair (runs/15: overflow 5, -338.4 ps
-and -61.1 ps). Detailed routing ended with one spacing mark at a tile's edge. On the
-flow's own extraction of its routes (not sign-off) it reads setup -128.3 ps and hold
--22.3 ps, 922 slew pins, the stream port registers within 19.4 ps of their mean at SS
-and clock-pin slew up to 75.9 ps at SS; its tile registers come at up to about 717 ps,
-so the 595 ps insertion limit is still missed, and the plan's clocking budget
-(doc/plan.rst) shows where. A partial sign-off (slack, clocks, electrical and size) on
-it gives setup -279.1 ps at SS on the record bus and hold -23.7 ps at FF; the clocks
-check passes the clock-pin slew and the port registers at SS and TT and misses only at
-FF (48.3 ps against 44.4, at the skid register); 920 slew pins remain; size passes. A
-full sign-off of that layout was cut off by the machine's shutdown before its verdict
-(runs/17): size, corners, power, rtl and macros had passed, and IR drop had failed on
-VSS (2.04% against 2%, at the east port branch; VDD passes). DRC, LVS and the other
-checks did not end.
+- slack: setup -420.8 ps at SS on the record bus (8 endpoints), hold -4.4 ps at SS
+  and -6.6 ps at FF (29 endpoints, down from -23.7 ps and 157 before the repair);
+- electrical: 718 slew pins at SS on the record bus (920 before the repair), no
+  capacitance pin;
+- clocks: the stream port registers lie 49.5 ps (SS) and 47.5 ps (FF) from their mean,
+  against 44.4 ps.
 
-The repair on the extracted routes (`flow/tcb_top/eco.tcl`: port-register balance on
-both corners' arrivals, slew and capacitance, setup, hold, and a new detailed route) is
-a make stage between detailed routing and the final stage, and has not yet finished a
-run (runs/17). The machine that held runs/16's databases was replaced, so the top is
-being rebuilt from an empty build folder with the flow of 7b5d636 (runs/18): to its
-global route and repair it has repeated runs/16's figures exactly (setup -88.4 ps and
-hold -17.5 ps before repair, -163.7 ps after setup repair, 277 rebalance buffers, 14,558 hold buffers), and
-its detailed route and repair stage had not ended when this was written.
+The record bus runs from the east tile column's `res_out` to the accumulator's
+selects, and its routes go round the tile column. The repair sizes its repeaters on
+Steiner estimates, which see these routes as short, so it left 74 fF segments behind
+BUFx2 repeaters. Keeping the routes short, or sizing repeaters from the routed length,
+is the open fix (runs/19). Insertion delay is also still over its limit: the tile
+registers come at up to about 717 ps against 595 ps (runs/16), and the plan's
+clocking budget (doc/plan.rst) shows where. The last IR reading is 2.04% on VSS
+against 2% (runs/17, runs/16's layout).
 
 `signoff/pending` lists every open item with its figure, and runs/16 records what
 each attempt of this round gave. The RTL is frozen at commit 87d69f6 (doc/plan.rst,
@@ -69,6 +60,7 @@ c7ad324. Figures name the run and the commit of their sources.
 | Core clock, tile | 888.9 ps at SS | routed and extracted: +2.6 ps setup, +4.5 ps hold | `signoff`, runs/16 (aa844cb) |
 | Core clock, top, routed | 888.9 ps at SS | extracted: -204.6 ps setup at SS (95 endpoints), -5.3 ps at TT; hold passes at SS, -30.4 ps at TT and -66.5 ps at FF (48 endpoints) | `signoff`, runs/15 (3d8c78a) |
 | Core clock, top, fifth run | 888.9 ps at SS | extracted, partial sign-off: setup -279.1 ps at SS (21 endpoints), -81.3 ps at TT; hold -23.7 ps at FF (157 endpoints), -10.6 ps at TT | `signoff --only slack,clocks,electrical,size`, runs/16 (73d0610) |
+| Core clock, top, after the repair stage | 888.9 ps at SS | extracted, full sign-off: setup -420.8 ps at SS (8 endpoints), -193.5 ps at TT, -50.3 ps at FF; hold -4.4 ps at SS (2 endpoints), -6.6 ps at FF (29 endpoints) | `signoff`, runs/19 (flow of 7b5d636) |
 | Pass length (`slot_cycles`) | at most 68 | 68 | top bench, run `saturated` (c7ad324) |
 | Input stalls at 81.84 Msps | 0 | 0 | top bench, run `full` (c7ad324) |
 | SLVT share | at most 32% | tile 12.5%, top 4.5%, block 10.9% | `scripts/cell_shares.py`, runs/15 (3d8c78a) |
@@ -82,9 +74,10 @@ c7ad324. Figures name the run and the commit of their sources.
 
 | `signoff` check | Tile | Top |
 | --- | --- | --- |
-| full run | `SIGNOFF PASS` (aa844cb, runs/16; again from an empty build folder, 7b5d636, runs/18) | `SIGNOFF FAIL` on the layout of 3d8c78a (runs/15): 23 checks pass, DRC, LVS and mutants among them; slack, clocks, electrical and size failed, and routing and IR drop only for their stale pending rows; size passes on the same layout under the corrected limit of 55,000 |
+| full run | `SIGNOFF PASS` (aa844cb, runs/16; again from an empty build folder, 7b5d636, runs/18; `--release` on that build, runs/19) | `SIGNOFF FAIL` on the layout of 3d8c78a (runs/15): 23 checks pass, DRC, LVS and mutants among them; slack, clocks, electrical and size failed, and routing and IR drop only for their stale pending rows; size passes on the same layout under the corrected limit of 55,000 |
 | coverage | 100% lines, 100% branches | 99.5% lines, 98.6% branches (c7ad324) |
 | partial run, fifth top | -- | 73d0610 (runs/16): size passes; slack, clocks (port registers at FF only) and electrical open |
+| full run, repaired top | -- | flow of 7b5d636 (runs/19): slack, clocks (port registers at SS and FF) and electrical (718 slew pins) open; the other groups in the Status section pass |
 | mutants | 29 of 30, 16 of 20 | 26 of 30, 18 of 20 (c7ad324, runs/15); the six survivors are those of runs/11, which change no port |
 
 The project's own checks (`make checks`) on the fourth routed top (runs/15, 3d8c78a):
