@@ -95,7 +95,9 @@ First review
        and comes later at FF than at SS, so the repair stage on the routes
        (``flow/tcb_top/eco.tcl``) now balances the port leaves on both corners'
        extracted arrivals (runs/17: 30.3 ps predicted down to 17.6 ps on runs/16's
-       routes). Its first full run is runs/18.
+       routes). Its first full run (runs/19, flow of 7b5d636) misses at both corners:
+       49.5 ps at SS (54 of 140 over) and 47.5 ps at FF (3 over), with the ingest
+       registers now last. The finding stays open.
    * - R10
      - A core reset in the middle of a result cuts it short without ``m_axis_tlast``.
      - low
