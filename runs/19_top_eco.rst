@@ -74,7 +74,8 @@ Pass   First route  Repair       Repair time
 
 The one mark left is a metal spacing on M4 at the edge of ``u_tile_9``, on
 ``tile_record[6857]`` (318.732, 288.000), as runs/16's was a spacing mark at a tile's
-edge. The whole stage took 2 h 07 min, from 04:34 to 06:42.
+edge. The whole stage took 2 h 07 min, from 04:34 to 06:42. The final stage then wrote
+the GDS (``runs/19_top_routed.png``, from ``make build/flow/tcb_top/routed.png``).
 
 Sign-off of the repaired top
 ----------------------------
@@ -99,7 +100,8 @@ port registers, FF                     48.3 ps, 4 of 140 over           47.5 ps,
 =====================================  ===============================  ===============================
 
 Size, design, bench, structure, placement, equivalence, crossings, coverage, grid,
-parasitics, corners, gate-level simulation, exceptions, constrained and sdc passed.
+parasitics, corners, gate-level simulation, exceptions, constrained, sdc, power, lvs and
+rtl passed.
 
 What the repair did not mend
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
