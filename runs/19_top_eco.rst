@@ -134,3 +134,32 @@ the same lateness costs the input hold from ``s_axis_tdata`` at FF (-6.6 ps). On
 likely cause is that every wire was cleared, clock nets included, so the clock
 routes of the second detailed route are not those on which the arrivals were
 measured. This was not checked.
+
+Static IR drop now passes: 13.5 mV (1.93%) on VSS and 12.0 mV (1.71%) on VDD at 296 mW,
+against 2%, where runs/16's layout read 2.04% on VSS. The check failed only because
+the pending row ``tcb_top:ir`` had nothing left to cover, and the row is gone. The
+margin is 0.07 points, so a later layout that puts more switching in the channel east
+of the array can miss again.
+
+Hand-off views and their read-back
+----------------------------------
+
+``make views-check`` built every view from the two final databases (07:33 to 07:57,
+beside the sign-off run) and read them back. OpenSTA on the Liberty, netlist, SPEF and
+stand-alone SDC of each level gave:
+
+======================  ===================  ===================  ========================
+Level, mode, corner     Setup (ps)           Hold (ps)            Sign-off, same layout
+======================  ===================  ===================  ========================
+tile, func, SS          +2.6                 +21.1                setup +2.6 (runs/18)
+tile, func, FF          +164.9               +4.5                 hold +4.5 (runs/18)
+top, func, SS           -420.8, TNS -1956.6  -4.4                 -420.8, -1.957 ns; -4.4
+top, func, FF           -50.3, TNS -173.7    -4.5                 -50.3; hold -6.6
+top, shift, SS / FF     +704.5 / +1,239.4    -4.4 / -4.5          --
+======================  ===================  ===================  ========================
+
+Every figure equals sign-off's except the top's hold at FF, which the read-back finds
+2.1 ps better. The read-back times the top with the tile's Liberty, and sign-off does
+the same, so the gap is not the tile model. It was not traced. KLayout read the top's GDS with
+its 12 tile instances (691.20 x 313.20 um, the four SRAM views empty, as the kit ships
+them) and both LEF abstracts (tile 79.92 x 79.92 um with 1,889 pins, top 216 pins).

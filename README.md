@@ -47,8 +47,8 @@ Steiner estimates, which see these routes as short, so it left 74 fF segments be
 BUFx2 repeaters. Keeping the routes short, or sizing repeaters from the routed length,
 is the open fix (runs/19). Insertion delay is also still over its limit: the tile
 registers come at up to about 717 ps against 595 ps (runs/16), and the plan's
-clocking budget (doc/plan.rst) shows where. The last IR reading is 2.04% on VSS
-against 2% (runs/17, runs/16's layout).
+clocking budget (doc/plan.rst) shows where. Static IR drop passes on this layout
+(VSS 1.93%, VDD 1.71%, limit 2%), which runs/16's layout had missed on VSS (2.04%).
 
 `signoff/pending` lists every open item with its figure, and runs/16 records what
 each attempt of this round gave. The RTL is frozen at commit 87d69f6 (doc/plan.rst,
@@ -67,7 +67,7 @@ c7ad324. Figures name the run and the commit of their sources.
 | Flops behind clock gates | at least 90% | tile 98.2%, top 95.2%, block 97.5% | `scripts/cell_shares.py`, runs/15 (3d8c78a) |
 | Tile start utilization | 58% | 57.3% | `scripts/utilization.py`, runs/07 |
 | Plain channels between tiles | at most 12 um | 10 um between columns; the two row channels (25.9 and 23.8 um) hold the clock spine and 12,452 and 436 top cells (22% and 1% of their area) | `flow/tcb_top/macros.tcl`; placement of runs/16 (73d0610) |
-| Static IR drop | 1% tile, 2% top | tile 0.38%; top 1.85% (VSS) and 1.14% (VDD) on runs/15, 2.04% on VSS (fails) on runs/16, fed under the 50 um bumps | `signoff`, runs/07, runs/15 (3d8c78a), runs/17 (cut-off run on 73d0610's layout) |
+| Static IR drop | 1% tile, 2% top | tile 0.38%; top 1.93% (VSS) and 1.71% (VDD), fed under the 50 um bumps (passes; runs/16's layout read 2.04% on VSS before the repair stage) | `signoff`, runs/07, runs/19 (flow of 7b5d636), runs/17 |
 | Top cells | 55,000 | 54,446 at sign-off, buffers and ties aside (passes) | `signoff --only size` on runs/15's layout (3d8c78a) |
 | Insertion delay, skew | 595 ps, 100 ps | extracted, flat: tile registers up to 766.8 ps at SS, block skew 216.8 ps (SS) and 197.3 ps (FF), port-register spread 50.0 ps (SS) and 84.9 ps (FF, at most 25); new tree on its placement estimate: tile registers 639.1 to 679.5 ps, block 109.9 ps, port registers within 4.8 ps of their mean | `scripts/flat_timing.py`, runs/15 (3d8c78a); runs/16 (73d0610) |
 | Idle and quarter-load power | 15% and 40% of full | block (top and 12 tiles): 11.4% and 37.2% (138.85, 51.70 and 15.80 mW of standard cells) | `scripts/power_ratio.py`, runs/15 (3d8c78a) |
