@@ -163,3 +163,24 @@ Every figure equals sign-off's except the top's hold at FF, which the read-back 
 the same, so the gap is not the tile model. It was not traced. KLayout read the top's GDS with
 its 12 tile instances (691.20 x 313.20 um, the four SRAM views empty, as the kit ships
 them) and both LEF abstracts (tile 79.92 x 79.92 um with 1,889 pins, top 216 pins).
+
+Project checks
+--------------
+
+``make -k checks`` on this layout: four-state simulation, scan shift (every chain of
+both levels) and cell shares pass (SLVT 14.3% tile, 9.5% top, 13.3% block; gated
+flops 98.2%, 95.2%, 97.5%). ``scripts/flat_timing.py`` fails:
+
+======================  ==============  ==============  ===========
+Figure                  SS              FF              Limit
+======================  ==============  ==============  ===========
+setup                   -426.1 ps       -53.5 ps        0
+hold                    -4.4 ps         -6.7 ps         0
+tile insertion          678.3 ps        499.5 ps        595 ps (SS)
+block skew              137.5 ps        166.2 ps        100 ps
+port-register spread    14.6 ps         15.3 ps         25 ps
+======================  ==============  ==============  ===========
+
+The flat port spread passes while sign-off's port-skew item reads 49.5 ps at SS on
+the same layout. The two measures differ (sign-off's is derated, and its window is
+44.4 ps). The gap was not traced.

@@ -45,8 +45,9 @@ The record bus runs from the east tile column's `res_out` to the accumulator's
 selects, and its routes go round the tile column. The repair sizes its repeaters on
 Steiner estimates, which see these routes as short, so it left 74 fF segments behind
 BUFx2 repeaters. Keeping the routes short, or sizing repeaters from the routed length,
-is the open fix (runs/19). Insertion delay is also still over its limit: the tile
-registers come at up to about 717 ps against 595 ps (runs/16), and the plan's
+is the open fix (runs/19). Insertion delay is also still over its limit: flat timing on this layout puts
+the tile registers at up to 678.3 ps against 595 ps and the block skew at 137.5 ps
+(SS) and 166.2 ps (FF) against 100 ps (runs/19), and the plan's
 clocking budget (doc/plan.rst) shows where. Static IR drop passes on this layout
 (VSS 1.93%, VDD 1.71%, limit 2%), which runs/16's layout had missed on VSS (2.04%).
 
@@ -69,7 +70,7 @@ c7ad324. Figures name the run and the commit of their sources.
 | Plain channels between tiles | at most 12 um | 10 um between columns; the two row channels (25.9 and 23.8 um) hold the clock spine and 12,452 and 436 top cells (22% and 1% of their area) | `flow/tcb_top/macros.tcl`; placement of runs/16 (73d0610) |
 | Static IR drop | 1% tile, 2% top | tile 0.38%; top 1.93% (VSS) and 1.71% (VDD), fed under the 50 um bumps (passes; runs/16's layout read 2.04% on VSS before the repair stage) | `signoff`, runs/07, runs/19 (flow of 7b5d636), runs/17 |
 | Top cells | 55,000 | 54,446 at sign-off, buffers and ties aside (passes) | `signoff --only size` on runs/15's layout (3d8c78a) |
-| Insertion delay, skew | 595 ps, 100 ps | extracted, flat: tile registers up to 766.8 ps at SS, block skew 216.8 ps (SS) and 197.3 ps (FF), port-register spread 50.0 ps (SS) and 84.9 ps (FF, at most 25); new tree on its placement estimate: tile registers 639.1 to 679.5 ps, block 109.9 ps, port registers within 4.8 ps of their mean | `scripts/flat_timing.py`, runs/15 (3d8c78a); runs/16 (73d0610) |
+| Insertion delay, skew | 595 ps, 100 ps | extracted, flat, repaired top: tile registers up to 678.3 ps at SS, block skew 137.5 ps (SS) and 166.2 ps (FF), port-register spread 14.6 ps (SS) and 15.3 ps (FF, at most 25, passes); runs/15: 766.8 ps, 216.8 and 197.3 ps, 50.0 and 84.9 ps | `scripts/flat_timing.py`, runs/19 (flow of 7b5d636); runs/15 (3d8c78a) |
 | Idle and quarter-load power | 15% and 40% of full | block (top and 12 tiles): 11.4% and 37.2% (138.85, 51.70 and 15.80 mW of standard cells) | `scripts/power_ratio.py`, runs/15 (3d8c78a) |
 
 | `signoff` check | Tile | Top |
