@@ -182,5 +182,5 @@ port-register spread    14.6 ps         15.3 ps         25 ps
 ======================  ==============  ==============  ===========
 
 The flat port spread passes while sign-off's port-skew item reads 49.5 ps at SS on
-the same layout. The two measures differ (sign-off's is derated, and its window is
-44.4 ps). The gap was not traced.
+the same layout, against a limit of 44.4 ps. The gap between the two measures was not
+traced.
