@@ -184,3 +184,10 @@ port-register spread    14.6 ps         15.3 ps         25 ps
 The flat port spread passes while sign-off's port-skew item reads 49.5 ps at SS on
 the same layout, against a limit of 44.4 ps. The gap between the two measures was not
 traced.
+
+``scripts/power_ratio.py`` gave the full-load power of this layout: 34.644 mW in the
+top's standard cells and 11.126 mW in each tile's, 168.2 mW for the block's standard
+cells with twelve tiles (runs/15: 138.85 mW). Its quarter-load and idle runs, and so
+the ratios, did not end before the session did, and sign-off's drc and routing groups
+were still running (396 DRC windows done) when both runs were stopped by hand at
+09:45. So this layout has no verdict from the full sign-off, and no power ratios.

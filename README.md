@@ -32,7 +32,9 @@ repair stage on its extracted routes (`flow/tcb_top/eco.tcl`: port-register bala
 slew and capacitance, setup, hold, and a new detailed route, which ended with one
 spacing mark at a tile's edge). Its full sign-off (runs/19) passes size, design,
 bench, structure, placement, equivalence, crossings, coverage, grid, parasitics,
-corners, gate-level simulation, exceptions, constraints, sdc and power, and is open on:
+corners, gate-level simulation, exceptions, constraints, sdc, power, LVS, rtl, macros,
+mutants and static IR drop, and is open on the items below. Its DRC and routing groups
+had not ended when the run was stopped at the end of the session, so it has no verdict:
 
 - slack: setup -420.8 ps at SS on the record bus (8 endpoints), hold -4.4 ps at SS
   and -6.6 ps at FF (29 endpoints, down from -23.7 ps and 157 before the repair);
