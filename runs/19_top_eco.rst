@@ -190,4 +190,4 @@ top's standard cells and 11.126 mW in each tile's, 168.2 mW for the block's stan
 cells with twelve tiles (runs/15: 138.85 mW). Its quarter-load and idle runs, and so
 the ratios, did not end before the session did, and sign-off's drc and routing groups
 were still running (396 DRC windows done) when both runs were stopped by hand at
-09:45. So this layout has no verdict from the full sign-off, and no power ratios.
+09:41. So this layout has no verdict from the full sign-off, and no power ratios.
