@@ -18,7 +18,10 @@ source constraints/tcb_top.sdc
 # over the cycle of the row's record_take and the next, and the accumulator
 # captures the record at the end of that second cycle. The accumulator asserts
 # both in simulation. Only the capture's clock gate enable is a one-cycle path.
-set record_capture [get_cells {u_accumulator.record_q* u_accumulator.record_word* u_accumulator.record_index* u_accumulator.take_q*}]
+# The slot's bank and row are decoded from the same selected record and taken by
+# the same gated clock as record_q; the RTL reads them out as read_bank and
+# read_row, the names that their registers carry in the netlist.
+set record_capture [get_cells {u_accumulator.record_q* u_accumulator.record_word* u_accumulator.record_index* u_accumulator.take_q* u_accumulator.read_bank* u_accumulator.read_row*}]
 set record_rows [get_pins {u_tile_3/res_out[*] u_tile_7/res_out[*] u_tile_11/res_out[*]}]
 set_multicycle_path 2 -setup -through $record_rows -to $record_capture
 set_multicycle_path 1 -hold -through $record_rows -to $record_capture
