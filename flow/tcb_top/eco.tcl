@@ -45,17 +45,22 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# Stream port registers of both edges to one arrival at every corner (review
-# finding R9). The tree balances them at SS on estimated wires; on the routes of
-# runs/16 the ingest registers came 15 ps before the mean at SS and 30 ps at FF, the
-# result registers as much after, since the east branch is more wire and the west
-# more cells. Each port leaf may take SLVT delay buffers (step as measured at each
-# corner by eco_port_arrivals.tcl); the counts are chosen, one buffer at a time,
-# to shrink the largest distance from the mean over both corners.
+# Stream port registers of both edges near the clock's reference arrival at every
+# corner (review finding R9): the middle of their early and late arrivals against
+# the mean of that over all of clk's register and gate clock pins, as
+# eco_port_arrivals.tcl measures them. The tree balances them at SS on estimated
+# wires. Each port leaf may take SLVT delay buffers (step as measured at each
+# corner); the counts are chosen, one buffer at a time, to shrink the largest
+# distance from the reference over both corners, so only leaves that come early
+# take any; a tree delay buffer with only port registers behind it may also come
+# out, which moves the leaves below it one step earlier. runs/19 measured the
+# distance from the port registers' own mean, and its 21 buffers put the ingest
+# registers 49.5 ps late at SS.
 source $::env(TCB_ROOT)/flow/tcb_top/clock_balance_procs.tcl
 proc read_port_arrivals {corner} {
   set registers {}
   set step {}
+  set reference {}
   set file [open $::env(RESULTS_DIR)/5_4_ports_$corner.txt]
   while {[gets $file line] >= 0} {
     switch -- [lindex $line 0] {
@@ -66,41 +71,39 @@ proc read_port_arrivals {corner} {
       step {
         set step [lindex $line 1]
       }
+      reference {
+        set reference [lindex $line 1]
+      }
       default {
         error "ECO: unread line in 5_4_ports_$corner.txt: $line"
       }
     }
   }
   close $file
-  if {$step eq "" || [dict size $registers] < 100} {
-    error "ECO: 5_4_ports_$corner.txt holds [dict size $registers] registers and step '$step'"
+  if {$step eq "" || $reference eq "" || [dict size $registers] < 100} {
+    error "ECO: 5_4_ports_$corner.txt holds [dict size $registers] registers, step '$step', reference '$reference'"
   }
-  list $registers $step
+  list $registers $step $reference
 }
 set port_corners {}
 foreach corner {slow fast} {
-  lassign [read_port_arrivals $corner] registers step
-  lappend port_corners $registers $step
+  lassign [read_port_arrivals $corner] registers step reference
+  lappend port_corners $registers $step $reference
 }
 proc port_spread {counts corners} {
   set worst 0.0
-  foreach {registers step} $corners {
-    set values {}
+  foreach {registers step reference} $corners {
     dict for {name entry} $registers {
       lassign $entry leaf arrival
       set count [expr {[dict exists $counts $leaf] ? [dict get $counts $leaf] : 0}]
-      lappend values [expr {$arrival + $count * $step}]
-    }
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    foreach value $values {
-      set worst [expr {max($worst, abs($value - $mean))}]
+      set worst [expr {max($worst, abs($arrival + $count * $step - $reference))}]
     }
   }
   return $worst
 }
 proc port_lateness {counts corners leaf} {
   set total 0.0
-  foreach {registers step} $corners {
+  foreach {registers step reference} $corners {
     set sum 0.0
     set number 0
     dict for {name entry} $registers {
@@ -116,16 +119,87 @@ proc port_lateness {counts corners leaf} {
   return $total
 }
 set port_leaves [lsort -unique [lmap entry [dict values [lindex $port_corners 0]] {lindex $entry 0}]]
-set port_counts {}
-set spread [port_spread $port_counts $port_corners]
-puts [format "ECO: port registers within %.1f ps of their mean (worst corner), %d leaves" $spread [llength $port_leaves]]
-# Each round gives one more buffer to the m earliest leaves, for the m that shrinks
-# the spread most; one leaf at a time cannot move a whole edge.
+
+# Delay buffers that may come out: a tree delay buffer with one load, with only port
+# registers behind it. Taking one out moves every port leaf below it one step earlier.
+proc clock_sinks {inst} {
+  set total 0
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $inst} {
+      continue
+    }
+    set load [$iterm getInst]
+    set name [[$load getMaster] getName]
+    if {[string match ICG* $name] || [string match BUF* $name] || [string match INV* $name]} {
+      incr total [clock_sinks $load]
+    } else {
+      incr total
+    }
+  }
+  return $total
+}
+set leaf_registers {}
+dict for {name entry} [lindex $port_corners 0] {
+  dict incr leaf_registers [lindex $entry 0]
+}
+set removable {}
+foreach leaf $port_leaves {
+  set leaf_inst [$block findInst $leaf]
+  if {$leaf_inst eq "NULL"} {
+    error "ECO: port leaf $leaf not in the database"
+  }
+  foreach node [balance_chain $leaf_inst] {
+    set name [$node getName]
+    if {![string match clk_*balance_* $name] && ![string match clk_eco_ports_* $name]} {
+      continue
+    }
+    if {[[$node getMaster] getName] ne "BUFx2_ASAP7_75t_SL"
+        || [llength [[[$node findITerm Y] getNet] getITerms]] != 2} {
+      continue
+    }
+    dict lappend removable $name $leaf
+  }
+}
+set candidates {}
+dict for {name leaves} $removable {
+  set ports 0
+  foreach leaf $leaves {
+    incr ports [dict get $leaf_registers $leaf]
+  }
+  if {[clock_sinks [$block findInst $name]] == $ports} {
+    dict set candidates $name $leaves
+  }
+}
+puts "ECO: [dict size $candidates] tree delay buffers with only port registers behind them"
+
+# Leaf counts of a set of added buffers and removed delay buffers
+proc port_effect {adds removed candidates} {
+  set counts $adds
+  foreach name $removed {
+    foreach leaf [dict get $candidates $name] {
+      dict incr counts $leaf -1
+    }
+  }
+  return $counts
+}
+
+set port_adds {}
+set port_removed {}
+set spread [port_spread {} $port_corners]
+puts [format "ECO: port registers within %.1f ps of the reference (worst corner), %d leaves" $spread [llength $port_leaves]]
+# Each round either gives one more buffer to the m earliest leaves, for the m that
+# shrinks the distance most (one leaf at a time cannot move a whole edge), or takes
+# out one delay buffer, whichever shrinks it more.
 for {set round 0} {$round < 100} {incr round} {
-  set order [lsort -real -index 1 [lmap leaf $port_leaves {list $leaf [port_lateness $port_counts $port_corners $leaf]}]]
+  set counts [port_effect $port_adds $port_removed $candidates]
+  set order [lsort -real -index 1 [lmap leaf $port_leaves {list $leaf [port_lateness $counts $port_corners $leaf]}]]
   set best {}
   set best_spread [expr {$spread - 0.5}]
-  set trial $port_counts
+  set trial $port_adds
   foreach entry $order {
     set leaf [lindex $entry 0]
     set count [expr {[dict exists $trial $leaf] ? [dict get $trial $leaf] : 0}]
@@ -133,27 +207,49 @@ for {set round 0} {$round < 100} {incr round} {
       break
     }
     dict set trial $leaf [expr {$count + 1}]
-    set value [port_spread $trial $port_corners]
+    set value [port_spread [port_effect $trial $port_removed $candidates] $port_corners]
     if {$value < $best_spread} {
-      set best $trial
+      set best [list $trial $port_removed]
+      set best_spread $value
+    }
+  }
+  foreach name [dict keys $candidates] {
+    if {$name in $port_removed} {
+      continue
+    }
+    set removed [concat $port_removed [list $name]]
+    set value [port_spread [port_effect $port_adds $removed $candidates] $port_corners]
+    if {$value < $best_spread} {
+      set best [list $port_adds $removed]
       set best_spread $value
     }
   }
   if {$best eq {}} {
     break
   }
-  set port_counts $best
+  lassign $best port_adds port_removed
   set spread $best_spread
 }
+foreach name $port_removed {
+  set node [$block findInst $name]
+  set feed [[$node findITerm A] getNet]
+  set output [[$node findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $node} {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+  }
+  odb::dbInst_destroy $node
+  odb::dbNet_destroy $output
+  puts "ECO: delay buffer $name taken out, ahead of [llength [dict get $candidates $name]] port leaves"
+}
 set port_added 0
-dict for {leaf count} $port_counts {
+dict for {leaf count} $port_adds {
   if {$count <= 0} {
     continue
   }
   set inst [$block findInst $leaf]
-  if {$inst eq "NULL"} {
-    error "ECO: port leaf $leaf not in the database"
-  }
   if {[llength [balance_chain_children $inst]] > 0} {
     set inst [balance_split $inst eco_ports]
   }
@@ -161,10 +257,12 @@ dict for {leaf count} $port_counts {
   incr port_added $count
   puts "ECO: port leaf $leaf takes $count delay buffers"
 }
-puts [format "ECO: %d port delay buffers; port registers within %.1f ps of their mean on the measured steps" $port_added $spread]
+puts [format "ECO: %d port delay buffers added, %d taken out; port registers within %.1f ps of the reference on the measured steps" \
+  $port_added [llength $port_removed] $spread]
+source $::env(TCB_ROOT)/flow/tcb_top/eco_repeaters.tcl
 repair_design -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -setup -setup_margin 8 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 
 # Only new and resized cells move in legalization.
 set locked {}

@@ -2,8 +2,16 @@
 # Run once for each corner (CORNERS=slow, then CORNERS=fast), each in a session
 # with only that corner loaded, on the SPEF of eco_parasitics.tcl. Writes
 # 5_4_ports_CORNER.txt: one line per port register (its name, the clock cell that
-# drives it and its arrival in ps), and the delay of one SLVT delay buffer of the
-# tree at this corner, which eco.tcl reads to bring the two port edges together.
+# drives it and its arrival in ps), the reference arrival of the clock, and the
+# delay of one SLVT delay buffer of the tree at this corner, which eco.tcl reads to
+# bring the port registers to the reference.
+# Arrivals are the middle of the early and the late one, and the reference is the
+# mean of that over every register and clock gate clock pin of clk: the port
+# budgets of the SDC count from the register nearest to that mean
+# (at_mean_arrival), and sign-off's port-skew item holds the port registers to
+# within 5% of the period of it. runs/19 balanced the port registers to their own
+# mean of late arrivals instead, which put the ingest registers 49.5 ps after the
+# reference at SS (sign-off's figure) while the balance predicted 17.6 ps.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source $::env(TCB_ROOT)/flow/tcb_top/route_session.tcl
@@ -13,6 +21,10 @@ source $::env(TCB_ROOT)/flow/tcb_top/clock_balance_procs.tcl
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
   error "eco_port_arrivals.tcl: one corner a session, got '$corner'"
+}
+
+proc mid_arrival {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
 }
 
 proc pin_of {cell name} {
@@ -42,7 +54,7 @@ foreach pin [concat \
     continue
   }
   dict unset ports $name
-  set arrival [get_property [pin_of $cell CLK] arrival_max_rise]
+  set arrival [mid_arrival [pin_of $cell CLK]]
   set leaf [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
   puts $out [list register $name [$leaf getName] $arrival]
   incr count
@@ -50,6 +62,22 @@ foreach pin [concat \
 if {[dict size $ports] > 0} {
   error "eco_port_arrivals.tcl: [dict size $ports] port registers not reached"
 }
+
+# Reference: the mean arrival over the clock pins of clk's registers and gates
+set sum 0.0
+set sinks 0
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[get_property $pin lib_pin_name] ne "CLK"} {
+    continue
+  }
+  set sum [expr {$sum + [mid_arrival $pin]}]
+  incr sinks
+}
+if {$sinks < 5000} {
+  error "eco_port_arrivals.tcl: $sinks register clock pins of clk"
+}
+set reference [expr {$sum / $sinks}]
+puts $out [list reference $reference $sinks]
 
 # Delay of the tree's delay buffers (BUFx2 SLVT with one clock load), as measured
 set delays {}
@@ -62,7 +90,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   set cell [get_cells [$inst getName]]
-  lappend delays [expr {[get_property [pin_of $cell Y] arrival_max_rise] - [get_property [pin_of $cell A] arrival_max_rise]}]
+  lappend delays [expr {[mid_arrival [pin_of $cell Y]] - [mid_arrival [pin_of $cell A]]}]
   if {[llength $delays] >= 200} {
     break
   }
@@ -74,4 +102,5 @@ set delays [lsort -real $delays]
 set step [lindex $delays [expr {[llength $delays] / 2}]]
 puts $out [list step $step]
 close $out
-puts [format "Port registers at %s: %d; delay buffer median %.1f ps of %d" $corner $count $step [llength $delays]]
+puts [format "Port registers at %s: %d; reference %.1f ps over %d clock pins; delay buffer median %.1f ps of %d" \
+  $corner $count $reference $sinks $step [llength $delays]]
