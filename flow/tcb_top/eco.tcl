@@ -259,7 +259,13 @@ dict for {leaf count} $port_adds {
 }
 puts [format "ECO: %d port delay buffers added, %d taken out; port registers within %.1f ps of the reference on the measured steps" \
   $port_added [llength $port_removed] $spread]
-source $::env(TCB_ROOT)/flow/tcb_top/eco_repeaters.tcl
+# Repeaters cut by the routed slews (eco_repeaters.tcl) only with ECO_REPEATERS=1: in
+# their first run (runs/20) the 995 repeaters that they put into the channel east of
+# the array kept the incremental global route in its maze routing for over an hour
+# before the detailed route had begun, and the run was stopped.
+if {[info exists ::env(ECO_REPEATERS)] && $::env(ECO_REPEATERS) eq "1"} {
+  source $::env(TCB_ROOT)/flow/tcb_top/eco_repeaters.tcl
+}
 repair_design -verbose
 repair_timing -setup -setup_margin 8 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
