@@ -97,7 +97,14 @@ First review
        extracted arrivals (runs/17: 30.3 ps predicted down to 17.6 ps on runs/16's
        routes). Its first full run (runs/19, flow of 7b5d636) misses at both corners:
        49.5 ps at SS (54 of 140 over) and 47.5 ps at FF (3 over), with the ingest
-       registers now last. The finding stays open.
+       registers now last. Sign-off measures each port register against the clock's
+       reference arrival (the mean over all register and gate clock pins, from which
+       the port budgets count), not against the port registers' own mean, and the
+       balance had made the ingest registers later still. The repair stage of b788716
+       balances against that reference and took one delay buffer out of the east
+       branch (runs/20): sign-off's ``clocks`` passes at SS, TT and FF on that layout,
+       and hold on the stream ports passes. The 25 ps spread about their own mean is
+       measured by the flat timing script (runs/20).
    * - R10
      - A core reset in the middle of a result cuts it short without ``m_axis_tlast``.
      - low

@@ -520,7 +520,8 @@ The core clock enters at the south-west corner from the PLL beside it. The inser
 delay is at most 595 ps to any flip-flop in any tile, and the skew at most 100 ps over
 all flip-flops of the bank. The tile's own tree is part of that latency. The ``clk``
 port registers at the west and east edges are kept within 25 ps of their mean at SS
-and FF.
+and FF, and within 5% of the period of the clock's reference arrival (see the repair
+stage below).
 
 Budget
 ^^^^^^
@@ -626,9 +627,15 @@ repair takes the rest at the pins.
 After detailed routing the repair stage (``flow/tcb_top/eco.tcl``, make stage ``eco``)
 reads the extracted routes: the port registers' leaves are balanced again, on the
 arrivals of both corners, each read in a session with only its corner loaded, since
-their east branch is mostly wire and comes later at FF than at SS (runs/17). Slew,
-capacitance, setup and hold are then repaired on the same parasitics and the block is
-routed again in detail.
+their east branch is mostly wire and comes later at FF than at SS (runs/17). The
+balance holds each port register, taken at the middle of its early and late arrival,
+near the clock's reference arrival: the mean of that over every register and gate
+clock pin of ``clk``, from which the SDC's port budgets count and against which
+sign-off allows 5% of the period (44.4 ps). It adds delay buffers at early leaves and
+may take out a tree delay buffer that has only port registers behind it (runs/20).
+Balancing the port registers to their own mean had put the ingest registers 49.5 ps
+after the reference (runs/19). Slew, capacitance, setup and hold are then repaired on
+the same parasitics and the block is routed again in detail.
 
 A gate copy at its largest drives 24 registers (about 14 fF of pins) and up to about
 25 fF of wire within 30 um. An ICGx8DC gives about 46 ps of clock slew at TT on that

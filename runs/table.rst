@@ -55,6 +55,9 @@ top route (16)     hold repair         -165.5    -501      +6.8          --     
 top route (16)     detailed route      -128.3    -452      -22.3         0         1    15 passes, 1 h 15 min, 14 threads; flow extraction
 top GDS (16)       GDS, partial s/o    -279.1    -971      -23.7         0         1    73d0610, extracted; FF hold
 top place (16)     detailed placement  --        --        --            --        --   686 record selects fixed by script: passes
+top repair (19)    GDS, sign-off       -420.8    -1,957    -6.6          0         1    flow of 7b5d636; DRC and routing unfinished
+top repair (20)    stopped in groute   --        --        --            --        --   995 repeaters; incremental route over 1 h
+top repair (20)    GDS, s/o w/o DRC    -52.3     -344      +3.0          0         2    b788716, 8b1b597 constraints; gating checks
 =================  ==================  ========  ========  ============  ========  ===  =========================
 
 Setup figures are at SS with the 5% derates and 30 ps of uncertainty. Before the

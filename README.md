@@ -9,7 +9,7 @@ channel slots of Galileo E1 and GPS L1C: each tile serves 40 slots in a 3,519-cy
 chunk period, one 68-cycle pass a slot, with eight taps of BOC(1,1) and BOC(6,1)
 replicas on the pilot code and a prompt pair on the data code.
 
-![Routed top (runs/15): tiles in three rows of four, memory columns west and east](runs/top_routed.png)
+![Routed top (runs/20): tiles in three rows of four, memory columns west and east](runs/20_top_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and [doc/integration.rst](doc/integration.rst)
@@ -26,32 +26,36 @@ build folder on a new machine (7b5d636, runs/18). On that build, `signoff run
 signoff/tcb_tile.toml --release` also gives `SIGNOFF PASS tcb_tile: 28 passed`
 (runs/19).
 
-The top is not signed off. Its latest layout (runs/18 and runs/19) was rebuilt from an
-empty build folder with the flow of 7b5d636, and is the first to have been through the
-repair stage on its extracted routes (`flow/tcb_top/eco.tcl`: port-register balance,
-slew and capacitance, setup, hold, and a new detailed route, which ended with one
-spacing mark at a tile's edge). Its full sign-off (runs/19) passes size, design,
-bench, structure, placement, equivalence, crossings, coverage, grid, parasitics,
-corners, gate-level simulation, exceptions, constraints, sdc, power, LVS, rtl, macros,
-mutants and static IR drop, and is open on the items below. Its DRC and routing groups
-had not ended when the run was stopped at the end of the session, so it has no verdict:
+The top is not signed off. Its latest layout (runs/20) keeps the detailed routes of
+runs/18 (an empty build folder, flow of 7b5d636) and has been through the repair stage
+on its extracted routes again (`flow/tcb_top/eco.tcl` of b788716: port registers
+balanced against the clock's reference arrival, slew and capacitance, setup with 8 ps
+and hold with 10 ps of margin, and a new detailed route, which ended with two marks).
+It is timed with the func constraints of 8b1b597, in which the record's bank and row
+registers join the two-cycle record capture. Sign-off on this layout (runs/20, all
+groups but design, bench, coverage and mutants, which read only the RTL and the bench
+and passed on them in runs/19, and DRC and routing, which take longer than the session
+left) passes size, structure, placement, equivalence, crossings, grid, macros,
+parasitics, corners, rtl, gate-level simulation, constraints, exceptions, sdc, power
+and clocks (the port registers now lie within the window at SS, TT and FF, and
+`tcb_top:clocks` left `signoff/pending`), and is open on:
 
-- slack: setup -420.8 ps at SS on the record bus (8 endpoints), hold -4.4 ps at SS
-  and -6.6 ps at FF (29 endpoints, down from -23.7 ps and 157 before the repair);
-- electrical: 718 slew pins at SS on the record bus (920 before the repair), no
-  capacitance pin;
-- clocks: the stream port registers lie 49.5 ps (SS) and 47.5 ps (FF) from their mean,
-  against 44.4 ps.
+- slack: setup -52.3 ps at SS on 20 clock-gating checks of the accumulator's flag
+  gates (TT and FF pass; hold passes at every corner, where runs/19 read -4.4 ps at SS
+  and -6.6 ps at FF). The record bus, -420.8 ps in runs/19, passes;
+- electrical: 745 slew pins at SS on the record bus, no capacitance pin;
+- lvs: one short on M5 between two record nets at the edge of `u_tile_9`, one of the
+  detailed route's two last marks.
 
 The record bus runs from the east tile column's `res_out` to the accumulator's
-selects, and its routes go round the tile column. The repair sizes its repeaters on
-Steiner estimates, which see these routes as short, so it left 74 fF segments behind
-BUFx2 repeaters. Keeping the routes short, or sizing repeaters from the routed length,
-is the open fix (runs/19). Insertion delay is also still over its limit: flat timing on this layout puts
+selects, and its routes go round the crowded channel east of the array. The repair
+stage sizes its repeaters with no wire, and repeaters cut from the routed slews
+(`flow/tcb_top/eco_repeaters.tcl`) stalled the incremental global route for over an
+hour, so the slew misses stay (runs/20); the floorplan of the record path is the open
+fix. Insertion delay is also still over its limit: flat timing on runs/19's layout puts
 the tile registers at up to 678.3 ps against 595 ps and the block skew at 137.5 ps
-(SS) and 166.2 ps (FF) against 100 ps (runs/19), and the plan's
-clocking budget (doc/plan.rst) shows where. Static IR drop passes on this layout
-(VSS 1.93%, VDD 1.71%, limit 2%), which runs/16's layout had missed on VSS (2.04%).
+(SS) and 166.2 ps (FF) against 100 ps, and the plan's clocking budget (doc/plan.rst)
+shows where. Static IR drop passed on runs/19's layout (VSS 1.93%, VDD 1.71%, limit 2%).
 
 `signoff/pending` lists every open item with its figure, and runs/16 records what
 each attempt of this round gave. The RTL is frozen at commit 87d69f6 (doc/plan.rst,
@@ -64,6 +68,7 @@ c7ad324. Figures name the run and the commit of their sources.
 | Core clock, top, routed | 888.9 ps at SS | extracted: -204.6 ps setup at SS (95 endpoints), -5.3 ps at TT; hold passes at SS, -30.4 ps at TT and -66.5 ps at FF (48 endpoints) | `signoff`, runs/15 (3d8c78a) |
 | Core clock, top, fifth run | 888.9 ps at SS | extracted, partial sign-off: setup -279.1 ps at SS (21 endpoints), -81.3 ps at TT; hold -23.7 ps at FF (157 endpoints), -10.6 ps at TT | `signoff --only slack,clocks,electrical,size`, runs/16 (73d0610) |
 | Core clock, top, after the repair stage | 888.9 ps at SS | extracted, full sign-off: setup -420.8 ps at SS (8 endpoints), -193.5 ps at TT, -50.3 ps at FF; hold -4.4 ps at SS (2 endpoints), -6.6 ps at FF (29 endpoints) | `signoff`, runs/19 (flow of 7b5d636) |
+| Core clock, top, second repair stage | 888.9 ps at SS | extracted, sign-off without DRC and routing: setup -52.3 ps at SS (20 clock-gating endpoints), passes at TT and FF; hold passes at SS, TT and FF | `signoff --only ...`, runs/20 (routes of runs/18, repair stage and constraints of b788716) |
 | Pass length (`slot_cycles`) | at most 68 | 68 | top bench, run `saturated` (c7ad324) |
 | Input stalls at 81.84 Msps | 0 | 0 | top bench, run `full` (c7ad324) |
 | SLVT share | at most 32% | tile 12.5%, top 4.5%, block 10.9% | `scripts/cell_shares.py`, runs/15 (3d8c78a) |
@@ -81,6 +86,7 @@ c7ad324. Figures name the run and the commit of their sources.
 | coverage | 100% lines, 100% branches | 99.5% lines, 98.6% branches (c7ad324) |
 | partial run, fifth top | -- | 73d0610 (runs/16): size passes; slack, clocks (port registers at FF only) and electrical open |
 | full run, repaired top | -- | flow of 7b5d636 (runs/19): slack, clocks (port registers at SS and FF) and electrical (718 slew pins) open; the other groups in the Status section pass |
+| run without DRC and routing, second repair stage | -- | b788716 on the routes of runs/18 (runs/20): slack (setup at SS on 20 gating checks), electrical (745 slew pins) and lvs (one short) open; clocks passes; the other groups in the Status section pass |
 | mutants | 29 of 30, 16 of 20 | 26 of 30, 18 of 20 (c7ad324, runs/15); the six survivors are those of runs/11, which change no port |
 
 The project's own checks (`make checks`) on the fourth routed top (runs/15, 3d8c78a):
