@@ -103,8 +103,10 @@ First review
        balance had made the ingest registers later still. The repair stage of b788716
        balances against that reference and took one delay buffer out of the east
        branch (runs/20): sign-off's ``clocks`` passes at SS, TT and FF on that layout,
-       and hold on the stream ports passes. The 25 ps spread about their own mean is
-       measured by the flat timing script (runs/20).
+       and hold on the stream ports passes. The 25 ps spread about their own mean,
+       which the flat timing script measures, reads 13.8 ps at SS and 26.4 ps at FF
+       there, since the east registers moved one step earlier: the balance does not
+       yet hold both bounds, and the finding stays open.
    * - R10
      - A core reset in the middle of a result cuts it short without ``m_axis_tlast``.
      - low

@@ -178,11 +178,40 @@ Every setup miss left is a clock-gating check of the accumulator's flag gates at
 
 These endpoints passed in runs/19, and the flow's own timing of the repair stage
 (setup margin 8 ps) did not see them fail. Why they moved was not traced in this
-session.
+session. A likely cause, not checked: the repair session times every net that it
+changes with no wire at all (``EST-0027``), so the 462 hold buffers, 90 more than in
+runs/19, are free in its view, and any that landed on these enables cost their wire
+only after routing. Setting a placement estimate in that session before reading the
+SPEF would give changed nets a wire.
 
 The short is the detailed route's mark at the edge of ``u_tile_9``. It and the M2
 spacing mark at the SRAM's edge need a repair of their nets by ECO on the routed
 database.
+
+Project checks
+--------------
+
+``make -k checks`` on this layout, after the sign-off run above: four-state simulation,
+scan shift (every chain of both levels) and cell shares pass (SLVT 14.3% tile, 9.5%
+top, 13.3% block; gated flops 98.2%, 95.2%, 97.5%). ``scripts/flat_timing.py`` fails:
+
+======================  ==============  ==============  ===========
+Figure                  SS              FF              Limit
+======================  ==============  ==============  ===========
+setup                   -52.3 ps        +201.4 ps       0
+hold                    +13.3 ps        -1.4 ps         0
+tile insertion          678.5 ps        499.7 ps        595 ps (SS)
+block skew              138.2 ps        166.5 ps        100 ps
+port-register spread    13.8 ps         26.4 ps         25 ps
+======================  ==============  ==============  ===========
+
+Hold at FF is 1.4 ps short across the tile boundary in the flat timing, where sign-off
+at the top, with the tile's Liberty view, reads +3.0 ps. The port registers' spread
+about their own mean (the plan's 25 ps) now misses at FF, since the east registers
+moved one step earlier towards the reference: the balance should hold both bounds,
+which it does not yet.
+
+POWER
 
 Weaknesses found
 ----------------

@@ -52,10 +52,11 @@ selects, and its routes go round the crowded channel east of the array. The repa
 stage sizes its repeaters with no wire, and repeaters cut from the routed slews
 (`flow/tcb_top/eco_repeaters.tcl`) stalled the incremental global route for over an
 hour, so the slew misses stay (runs/20); the floorplan of the record path is the open
-fix. Insertion delay is also still over its limit: flat timing on runs/19's layout puts
-the tile registers at up to 678.3 ps against 595 ps and the block skew at 137.5 ps
-(SS) and 166.2 ps (FF) against 100 ps, and the plan's clocking budget (doc/plan.rst)
-shows where. Static IR drop passed on runs/19's layout (VSS 1.93%, VDD 1.71%, limit 2%).
+fix. Insertion delay is also still over its limit: flat timing on this layout puts
+the tile registers at up to 678.5 ps against 595 ps and the block skew at 138.2 ps
+(SS) and 166.5 ps (FF) against 100 ps, and the plan's clocking budget (doc/plan.rst)
+shows where. The port registers' spread about their own mean, which the plan holds to
+25 ps, now reads 26.4 ps at FF. Static IR drop passes (VSS 1.93%, VDD 1.71%, limit 2%).
 
 `signoff/pending` lists every open item with its figure, and runs/16 records what
 each attempt of this round gave. The RTL is frozen at commit 87d69f6 (doc/plan.rst,
@@ -75,9 +76,9 @@ c7ad324. Figures name the run and the commit of their sources.
 | Flops behind clock gates | at least 90% | tile 98.2%, top 95.2%, block 97.5% | `scripts/cell_shares.py`, runs/15 (3d8c78a) |
 | Tile start utilization | 58% | 57.3% | `scripts/utilization.py`, runs/07 |
 | Plain channels between tiles | at most 12 um | 10 um between columns; the two row channels (25.9 and 23.8 um) hold the clock spine and 12,452 and 436 top cells (22% and 1% of their area) | `flow/tcb_top/macros.tcl`; placement of runs/16 (73d0610) |
-| Static IR drop | 1% tile, 2% top | tile 0.38%; top 1.93% (VSS) and 1.71% (VDD), fed under the 50 um bumps (passes; runs/16's layout read 2.04% on VSS before the repair stage) | `signoff`, runs/07, runs/19 (flow of 7b5d636), runs/17 |
+| Static IR drop | 1% tile, 2% top | tile 0.38%; top 1.93% (VSS) and 1.71% (VDD), fed under the 50 um bumps (passes, runs/19 and runs/20; runs/16's layout read 2.04% on VSS before the repair stage) | `signoff`, runs/07, runs/20 (b788716), runs/19 (flow of 7b5d636), runs/17 |
 | Top cells | 55,000 | 54,446 at sign-off, buffers and ties aside (passes) | `signoff --only size` on runs/15's layout (3d8c78a) |
-| Insertion delay, skew | 595 ps, 100 ps | extracted, flat, repaired top: tile registers up to 678.3 ps at SS, block skew 137.5 ps (SS) and 166.2 ps (FF), port-register spread 14.6 ps (SS) and 15.3 ps (FF, at most 25, passes); runs/15: 766.8 ps, 216.8 and 197.3 ps, 50.0 and 84.9 ps | `scripts/flat_timing.py`, runs/19 (flow of 7b5d636); runs/15 (3d8c78a) |
+| Insertion delay, skew | 595 ps, 100 ps | extracted, flat, top of runs/20: tile registers up to 678.5 ps at SS, block skew 138.2 ps (SS) and 166.5 ps (FF), port registers 13.8 ps (SS) and 26.4 ps (FF, at most 25) from their own mean; runs/19: 678.3 ps, 137.5 and 166.2 ps, 14.6 and 15.3 ps | `scripts/flat_timing.py`, runs/20 (b788716); runs/19 (flow of 7b5d636) |
 | Idle and quarter-load power | 15% and 40% of full | block (top and 12 tiles): 11.4% and 37.2% (138.85, 51.70 and 15.80 mW of standard cells) | `scripts/power_ratio.py`, runs/15 (3d8c78a) |
 
 | `signoff` check | Tile | Top |
