@@ -192,8 +192,8 @@ Project checks
 --------------
 
 ``make -k checks`` on this layout, after the sign-off run above: four-state simulation,
-scan shift (every chain of both levels) and cell shares pass (SLVT 14.3% tile, 9.5%
-top, 13.3% block; gated flops 98.2%, 95.2%, 97.5%). ``scripts/flat_timing.py`` fails:
+scan shift (every chain of both levels), cell shares (SLVT 14.3% tile, 9.5% top, 13.3%
+block; gated flops 98.2%, 95.2%, 97.5%) and utilization pass. ``scripts/flat_timing.py`` fails:
 
 ======================  ==============  ==============  ===========
 Figure                  SS              FF              Limit
@@ -211,7 +211,22 @@ about their own mean (the plan's 25 ps) now misses at FF, since the east registe
 moved one step earlier towards the reference: the balance should hold both bounds,
 which it does not yet.
 
-POWER
+``scripts/power_ratio.py`` on this layout (16:08 to 16:52) fails both ratios:
+
+=======  =======  =========  ==========  =====  =============================
+Run      Tiles    Top logic  Clock tree  SRAMs  Block standard cells (ratio)
+=======  =======  =========  ==========  =====  =============================
+full     87.343   9.673      71.131      70.0   168.147 mW
+quarter  25.298   5.525      42.706      70.0   73.529 mW (43.7%, at most 40%)
+idle     1.825    1.423      30.324      70.0   33.573 mW (20.0%, at most 15%)
+=======  =======  =========  ==========  =====  =============================
+
+(mW; the SRAMs at the specification's figures.) The clock trees of both levels take
+30.3 mW when idle, nine tenths of the idle figure, against 41.5 mW at full load on
+runs/15, whose ratios passed (11.4% and 37.2%). The top's tree since runs/16 (spine,
+regions and the window's SLVT delay buffers) runs on every cycle whatever the load.
+Fewer delay buffers, or gating the top's regions, is where the ratios have to come
+from; neither was tried.
 
 Weaknesses found
 ----------------

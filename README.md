@@ -57,6 +57,8 @@ the tile registers at up to 678.5 ps against 595 ps and the block skew at 138.2 
 (SS) and 166.5 ps (FF) against 100 ps, and the plan's clocking budget (doc/plan.rst)
 shows where. The port registers' spread about their own mean, which the plan holds to
 25 ps, now reads 26.4 ps at FF. Static IR drop passes (VSS 1.93%, VDD 1.71%, limit 2%).
+The power ratios fail on this layout (idle 20.0%, quarter load 43.7%, against 15% and
+40%): the clock trees take 30.3 mW when idle, most of it the top's tree (runs/20).
 
 `signoff/pending` lists every open item with its figure, and runs/16 records what
 each attempt of this round gave. The RTL is frozen at commit 87d69f6 (doc/plan.rst,
@@ -79,7 +81,7 @@ c7ad324. Figures name the run and the commit of their sources.
 | Static IR drop | 1% tile, 2% top | tile 0.38%; top 1.93% (VSS) and 1.71% (VDD), fed under the 50 um bumps (passes, runs/19 and runs/20; runs/16's layout read 2.04% on VSS before the repair stage) | `signoff`, runs/07, runs/20 (b788716), runs/19 (flow of 7b5d636), runs/17 |
 | Top cells | 55,000 | 54,446 at sign-off, buffers and ties aside (passes) | `signoff --only size` on runs/15's layout (3d8c78a) |
 | Insertion delay, skew | 595 ps, 100 ps | extracted, flat, top of runs/20: tile registers up to 678.5 ps at SS, block skew 138.2 ps (SS) and 166.5 ps (FF), port registers 13.8 ps (SS) and 26.4 ps (FF, at most 25) from their own mean; runs/19: 678.3 ps, 137.5 and 166.2 ps, 14.6 and 15.3 ps | `scripts/flat_timing.py`, runs/20 (b788716); runs/19 (flow of 7b5d636) |
-| Idle and quarter-load power | 15% and 40% of full | block (top and 12 tiles): 11.4% and 37.2% (138.85, 51.70 and 15.80 mW of standard cells) | `scripts/power_ratio.py`, runs/15 (3d8c78a) |
+| Idle and quarter-load power | 15% and 40% of full | block (top and 12 tiles) on the top of runs/20: 20.0% and 43.7% (168.15, 73.53 and 33.57 mW of standard cells; fails, the top's clock tree takes most of the idle power); runs/15: 11.4% and 37.2% | `scripts/power_ratio.py`, runs/20 (b788716); runs/15 (3d8c78a) |
 
 | `signoff` check | Tile | Top |
 | --- | --- | --- |
@@ -90,13 +92,13 @@ c7ad324. Figures name the run and the commit of their sources.
 | run without DRC and routing, second repair stage | -- | b788716 on the routes of runs/18 (runs/20): slack (setup at SS on 20 gating checks), electrical (745 slew pins) and lvs (one short) open; clocks passes; the other groups in the Status section pass |
 | mutants | 29 of 30, 16 of 20 | 26 of 30, 18 of 20 (c7ad324, runs/15); the six survivors are those of runs/11, which change no port |
 
-The project's own checks (`make checks`) on the fourth routed top (runs/15, 3d8c78a):
-the scan shift simulation passes on every chain of both levels, the four-state
-simulation passes at both levels, and the cell shares, utilization and power ratios
-pass. Flat timing fails (see the table above). `scripts/power_ratio.py` also splits
-each run's power by group: at full load (runs/15) 87.4 mW in the tiles' logic, 9.9 mW
-in the top's logic, 41.5 mW in the clock trees of both levels and 70.0 mW in the SRAMs
-at the specification's figures.
+The project's own checks (`make checks`) on the top of runs/20 (b788716): the scan
+shift simulation passes on every chain of both levels, the four-state simulation
+passes at both levels, and the cell shares and utilization pass. Flat timing and the power ratios fail
+(see the table above). `scripts/power_ratio.py` also splits each run's power by group:
+at full load (runs/20) 87.3 mW in the tiles' logic, 9.7 mW in the top's logic, 71.1 mW
+in the clock trees of both levels and 70.0 mW in the SRAMs at the specification's
+figures (runs/15, before the present clock tree: 87.4, 9.9, 41.5 and 70.0 mW).
 
 ## Tools
 
