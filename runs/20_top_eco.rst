@@ -177,8 +177,7 @@ Every setup miss left is a clock-gating check of the accumulator's flag gates at
     -0.0523   slack (VIOLATED)
 
 These endpoints passed in runs/19, and the flow's own timing of the repair stage
-(setup margin 8 ps) did not see them fail. Why they moved was not traced in this
-session. A likely cause, not checked: the repair session times every net that it
+(setup margin 8 ps) did not see them fail. Why they moved was not traced. A likely cause, not checked: the repair session times every net that it
 changes with no wire at all (``EST-0027``), so the 462 hold buffers, 90 more than in
 runs/19, are free in its view, and any that landed on these enables cost their wire
 only after routing. Setting a placement estimate in that session before reading the

@@ -34,8 +34,8 @@ and hold with 10 ps of margin, and a new detailed route, which ended with two ma
 It is timed with the func constraints of 8b1b597, in which the record's bank and row
 registers join the two-cycle record capture. Sign-off on this layout (runs/20, all
 groups but design, bench, coverage and mutants, which read only the RTL and the bench
-and passed on them in runs/19, and DRC and routing, which take longer than the session
-left) passes size, structure, placement, equivalence, crossings, grid, macros,
+and passed on them in runs/19, and DRC and routing: DRC alone ran for over 2.5 hours
+on runs/19's layout without ending) passes size, structure, placement, equivalence, crossings, grid, macros,
 parasitics, corners, rtl, gate-level simulation, constraints, exceptions, sdc, power
 and clocks (the port registers now lie within the window at SS, TT and FF, and
 `tcb_top:clocks` left `signoff/pending`), and is open on:
