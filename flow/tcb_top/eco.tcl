@@ -13,6 +13,15 @@ set block [ord::get_db_block]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell.spef
 }
+# The routed nets keep their SPEF, and the nets that the repair makes or changes
+# are estimated from their placement. Without a source (runs/20) they were timed
+# with no wire (EST-0027): repair_design judged 853 slew misses fixed with 373
+# buffers, and sign-off still found 745 slew pins; its 462 hold buffers cost no
+# wire, and 20 clock-gating checks missed setup at SS by up to 52.3 ps. A placement
+# estimate ahead of the SPEF stops the repair (EST-0104, inconsistent parasitics
+# state); with the source set after it, repair_design found 1,012 slew misses at
+# 20% margin, as on the SPEF, and put in 810 buffers (a trial on runs/18's routes).
+est::set_parasitics_src placement
 
 proc net_pins {net} {
   set pins {}
@@ -43,7 +52,6 @@ foreach net [$block getNets] {
 
 # Repair
 remove_fillers
-global_route -start_incremental
 
 # Stream port registers of both edges near the clock's reference arrival at every
 # corner (review finding R9): the middle of their early and late arrivals against
@@ -90,16 +98,33 @@ foreach corner {slow fast} {
   lassign [read_port_arrivals $corner] registers step reference
   lappend port_corners $registers $step $reference
 }
-proc port_spread {counts corners} {
-  set worst 0.0
+# Two bounds hold the port registers: sign-off's, within 44.4 ps (5% of the period)
+# of the reference, and the plan's (review finding R9), within 25 ps of their own
+# mean. The objective is the worse of the two, the second scaled to the first:
+# runs/20 met the first alone and read 26.4 ps about the own mean at FF.
+set port_limit_reference 44.4
+set port_limit_mean 25.0
+proc port_distances {counts corners} {
+  set to_reference 0.0
+  set to_mean 0.0
   foreach {registers step reference} $corners {
+    set values {}
     dict for {name entry} $registers {
       lassign $entry leaf arrival
       set count [expr {[dict exists $counts $leaf] ? [dict get $counts $leaf] : 0}]
-      set worst [expr {max($worst, abs($arrival + $count * $step - $reference))}]
+      lappend values [expr {$arrival + $count * $step}]
+    }
+    set mean [expr {[::tcl::mathop::+ {*}$values] / double([llength $values])}]
+    foreach value $values {
+      set to_reference [expr {max($to_reference, abs($value - $reference))}]
+      set to_mean [expr {max($to_mean, abs($value - $mean))}]
     }
   }
-  return $worst
+  list $to_reference $to_mean
+}
+proc port_spread {counts corners} {
+  lassign [port_distances $counts $corners] to_reference to_mean
+  expr {max($to_reference, $to_mean * $::port_limit_reference / $::port_limit_mean)}
 }
 proc port_lateness {counts corners leaf} {
   set total 0.0
@@ -134,7 +159,7 @@ proc clock_sinks {inst} {
     }
     set load [$iterm getInst]
     set name [[$load getMaster] getName]
-    if {[string match ICG* $name] || [string match BUF* $name] || [string match INV* $name]} {
+    if {[string match ICG* $name] || [string match BUF* $name] || [string match HB* $name] || [string match INV* $name]} {
       incr total [clock_sinks $load]
     } else {
       incr total
@@ -190,7 +215,8 @@ proc port_effect {adds removed candidates} {
 set port_adds {}
 set port_removed {}
 set spread [port_spread {} $port_corners]
-puts [format "ECO: port registers within %.1f ps of the reference (worst corner), %d leaves" $spread [llength $port_leaves]]
+puts [format "ECO: port registers within %.1f ps of the reference and %.1f ps of their mean (worst corner), %d leaves" \
+  {*}[port_distances {} $port_corners] [llength $port_leaves]]
 # Each round either gives one more buffer to the m earliest leaves, for the m that
 # shrinks the distance most (one leaf at a time cannot move a whole edge), or takes
 # out one delay buffer, whichever shrinks it more.
@@ -257,8 +283,8 @@ dict for {leaf count} $port_adds {
   incr port_added $count
   puts "ECO: port leaf $leaf takes $count delay buffers"
 }
-puts [format "ECO: %d port delay buffers added, %d taken out; port registers within %.1f ps of the reference on the measured steps" \
-  $port_added [llength $port_removed] $spread]
+puts [format "ECO: %d port delay buffers added, %d taken out; port registers within %.1f ps of the reference and %.1f ps of their mean on the measured steps" \
+  $port_added [llength $port_removed] {*}[port_distances [port_effect $port_adds $port_removed $candidates] $port_corners]]
 # Repeaters cut by the routed slews (eco_repeaters.tcl) only with ECO_REPEATERS=1: in
 # their first run (runs/20) the 995 repeaters that they put into the channel east of
 # the array kept the incremental global route in its maze routing for over an hour
@@ -266,7 +292,10 @@ puts [format "ECO: %d port delay buffers added, %d taken out; port registers wit
 if {[info exists ::env(ECO_REPEATERS)] && $::env(ECO_REPEATERS) eq "1"} {
   source $::env(TCB_ROOT)/flow/tcb_top/eco_repeaters.tcl
 }
-repair_design -verbose
+# Slew and capacitance with the margins of the tree stage (cts_post.tcl): the new
+# nets are timed on placement estimates, which miss the detours that the record
+# bus takes round the channel east of the array.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 8 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
@@ -328,7 +357,13 @@ foreach net [$block getNets] {
 }
 puts "ECO: wires of $cleared nets cleared"
 puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental -allow_congestion
+# A global route of the whole block gives the guides. An incremental route opened
+# ahead of the repair, as in runs/20, stopped the setup repair of runs/21's first
+# try once the changed nets were estimated from their placement (GRT-0703, no
+# segment connects to the pin position, after repair_design had put in 810
+# buffers); and with every wire cleared the router needs guides of all nets.
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_5_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
