@@ -556,11 +556,52 @@ arrive at about 230 ps unbalanced, take about 410 ps of delay.
 
 The window is set at SS. At FF the cells shrink to 0.45 to 0.68 of their SS delay and
 the wires not at all, so a leaf padded with delay buffers comes earlier than one
-delayed by wire. The delay buffers are SLVT, which shrink to 0.6 (RVT 0.45), the tile
-columns are matched by wire, and the port registers of both edges hang on one matched
-pair of branches, so that the groups that exchange data in one cycle see the same mix
-of wire and cells. The balance on the global routes is read at SS, and the flat timing
-of the routed block at both corners (``scripts/flat_timing.py``).
+delayed by wire. The delay cells are SLVT, which shrink to 0.5 to 0.6 (RVT 0.45), the
+tile columns are matched by wire, and the port registers of both edges hang on one
+matched pair of branches, so that the groups that exchange data in one cycle see the
+same mix of wire and cells. The balance on the global routes is read at SS, and the
+flat timing of the routed block at both corners (``scripts/flat_timing.py``).
+
+Delay cells and the tree's power
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The cells above the clock gates toggle on every cycle whatever the load. On runs/20
+they took most of the block's idle power: at TT in the idle run, 9.1 mW in 4,194
+BUFx2 delay buffers of the tree stage and 0.7 mW in 277 of the global route's,
+6.4 mW in the 288 BUFx24 of the region trees and 4.5 mW in the 181 BUFx24 feeders,
+against 33.6 mW of standard cells in all (``power/idle/tcb_top/power/instances.tsv``
+of ``scripts/power_ratio.py``). The idle and quarter-load ratios need about 10.5 mW
+less of it. Since runs/21:
+
+- a delay of n steps is a BUFx2 next to the leaf, then HB4xp67 (SLVT) cells counted
+  as three steps each, and BUFx2 cells for the rest. In chains of their own kind
+  (``scripts/delay_cells.tcl``) the HB4xp67 gives 61.3 ps at SS for 0.76 of a
+  BUFx2's power at TT (16.0 ps), and keeps 0.54 of its SS delay at FF (BUFx2 0.56);
+  in the tree it gave 64.0 ps at SS and 0.49 of that at FF (BUFx2 20.5 ps and 0.50).
+  HB1xp67 and HB2xp67 were tried for the rest and saved little in the tree, where
+  they were much slower than in their own chains;
+- the region trees are built of BUFx12f and BUFx8 (``clock_spine.tcl``), and the
+  feeders are BUFx12f.
+
+The tree stage of runs/18's placement, with and without these changes, measured by
+``scripts/clock_power.tcl`` (placement estimates, SS; runs/21, fourth trial):
+
+============================  ==============  ==============
+Clock cells above the gates   runs/18 tree    runs/21 trial
+============================  ==============  ==============
+delay cells                   4,195, 8.53 mW  2,089, 4.74 mW
+region trees                  288, 6.52 mW    288, 3.17 mW
+feeders                       181, 4.84 mW    181, 2.62 mW
+all                           4,782, 22.0 mW  2,676, 12.6 mW
+============================  ==============  ==============
+
+The leaves after the tree stage's balance spanned 557.6 to 678.3 ps against 558.6 to
+665.1 ps, under the last tile column at 681.2 ps. With the region trees on BUFx12f
+their nets near the code memories came later, and the memories' clocks were taken
+from nets 186 to 226 um away (third trial); ``memory_clocks.tcl`` now also takes the
+feeders and ribs, and they come from 36 to 49 um. The tree stage's hold repair (5 ps
+margin at FF) put in 3,761 buffers against 2,827. The routed figures of the changed
+tree are open.
 
 Structure
 ^^^^^^^^^

@@ -1,12 +1,41 @@
 # Clock balance procedures, shared by the tree stage and the global route
-global balance_block delay_master balance_added balance_names
+global balance_block delay_master coarse_masters balance_added balance_names
 set balance_block [ord::get_db_block]
 # SLVT delay buffers, about 18 ps each at SS: their delay shrinks to 0.6 of it at
 # FF, against 0.45 for RVT, nearer to the trunk's buffers and wire, so a padded
 # leaf keeps its place at FF better (design review C5).
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
-set balance_added 0
-set balance_names {}
+# Long delays are made mostly of HB4xp67 (SLVT), which gives a picosecond of delay
+# for about a quarter of a BUFx2's power. In chains of their own kind at SS
+# (scripts/delay_cells.tcl) the BUFx2 gives 16.0 ps and the HB4xp67 61.3 ps for
+# 0.76 of its power at TT, and each keeps 0.54 to 0.56 of its SS delay at FF. In
+# the tree (runs/21, trials at the tree stage, placement estimates, SS) the BUFx2
+# gave a median of 16.8 ps and the HB4xp67 53.7 ps, for 1.7 and 1.3 uW each.
+# HB1xp67 and HB2xp67 were tried for the rest: in the tree they gave 28.6 and
+# 41.0 ps (against 16.2 and 29.7 ps in their own chains) for 1.9 and 2.2 uW, so
+# they saved little and pushed the leaves 11 ps past the target. runs/20's 4,471
+# BUFx2 delay buffers took 9.8 mW on every cycle, idle or not. A chain of n steps
+# of 18 ps has a BUFx2 next to the leaf, for its drive, then BUFx2 cells for the
+# rest below 3 steps and HB4xp67 counted as 3 steps; the BUFx2's own 16.8 ps keeps
+# a chain a little short, which the later rounds make up (they only add delay).
+set coarse_masters [list [list [[ord::get_db] findMaster HB4xp67_ASAP7_75t_SL] 3.0]]
+
+# Cells of a chain of count steps, the one next to the leaf first
+proc balance_chain_masters {count} {
+  global delay_master coarse_masters
+  if {$count <= 0} {
+    return {}
+  }
+  set rest [expr {double($count - 1)}]
+  set far {}
+  foreach entry $coarse_masters {
+    lassign $entry master steps
+    set number [expr {int(floor($rest / $steps))}]
+    set rest [expr {$rest - $number * $steps}]
+    set far [concat $far [lrepeat $number $master]]
+  }
+  concat [lrepeat [expr {1 + int(round($rest))}] $delay_master] $far
+}
 
 proc balance_arrival {pin} {
   set vertex [lindex [[get_pins $pin] vertices] 0]
@@ -142,16 +171,19 @@ proc balance_block_registers {net} {
   return $registers
 }
 
+# Delay of count steps at a cell's clock input (each inserted cell goes between the
+# feed and the one inserted before it, so the first is next to the cell)
 proc balance_insert {inst count {stem clk_balance}} {
-  global balance_block delay_master balance_added balance_names
+  global balance_block balance_added balance_names
+  set masters [balance_chain_masters $count]
   set input [balance_input $inst]
   lassign [$inst getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
+  foreach master $masters {
     incr balance_added
     dict incr balance_names $stem
     set number [dict get $balance_names $stem]
     set feed [$input getNet]
-    set delay [odb::dbInst_create $balance_block $delay_master "${stem}_$number"]
+    set delay [odb::dbInst_create $balance_block $master "${stem}_$number"]
     set net [odb::dbNet_create $balance_block "${stem}_net_$number"]
     $net setSigType CLOCK
     $input disconnect
@@ -274,7 +306,8 @@ proc balance_chain_children {inst} {
   foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
     set master [[$iterm getInst] getMaster]
     if {[$iterm isInputSignal] && [$iterm getInst] ne $inst
-        && ([string match ICG* [$master getName]] || [string match BUF* [$master getName]])} {
+        && ([string match ICG* [$master getName]] || [string match BUF* [$master getName]]
+            || [string match HB* [$master getName]])} {
       lappend children [$iterm getInst]
     }
   }

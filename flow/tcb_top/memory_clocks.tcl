@@ -27,7 +27,7 @@ proc ungated_net {net} {
       return 0
     }
     set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![string match BUF* [[$inst getMaster] getName]] && ![string match HB* [[$inst getMaster] getName]]} {
       return 0
     }
     set input NULL
@@ -83,11 +83,15 @@ dict for {unit values} $unit_arrivals {
   dict set targets $unit [expr {[tcl::mathop::+ {*}$values] / [llength $values] - 40.0}]
 }
 
-# Candidate feeds: outputs of tree buffers that hang on the clk port through buffers alone
+# Candidate feeds: outputs of tree buffers that hang on the clk port through buffers alone.
+# The region feeders and ribs count too: with the region trees on BUFx12f their
+# builder nets near the code memories came too late, and those memories were fed
+# from nets 186 to 226 um away (runs/21, tree-stage trial).
 set feeds {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match clkbuf* $name] && ![string match delaybuf* $name]} {
+  if {![string match clkbuf* $name] && ![string match delaybuf* $name]
+      && ![string match clk_feed_* $name] && ![string match clk_rib_* $name]} {
     continue
   }
   set output [$inst getFirstOutput]
