@@ -9,18 +9,19 @@ set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
 # for about a quarter of a BUFx2's power. In chains of their own kind at SS
 # (scripts/delay_cells.tcl) the BUFx2 gives 16.0 ps and the HB4xp67 61.3 ps for
 # 0.76 of its power at TT, and each keeps 0.54 to 0.56 of its SS delay at FF. In
-# the tree (runs/21, trials at the tree stage, placement estimates, SS) the BUFx2
-# gave a median of 16.8 ps and the HB4xp67 53.7 ps, for 1.7 and 1.3 uW each.
-# HB1xp67 and HB2xp67 were tried for the rest: in the tree they gave 28.6 and
-# 41.0 ps (against 16.2 and 29.7 ps in their own chains) for 1.9 and 2.2 uW, so
-# they saved little and pushed the leaves 11 ps past the target. runs/20's 4,471
-# BUFx2 delay buffers took 9.8 mW on every cycle, idle or not. A chain of n steps
-# of 18 ps has a BUFx2 next to the leaf, for its drive, then BUFx2 cells for the
-# rest below 3 steps and HB4xp67 counted as 3 steps; the BUFx2's own 16.8 ps keeps
-# a chain a little short, which the later rounds make up (they only add delay).
+# the tree (runs/21, sixth trial at the tree stage, placement estimates) the BUFx2
+# gave 21.1 ps at SS and 0.49 of it at FF, and the HB4xp67 54.7 ps and 0.52.
+# runs/20's 4,471 BUFx2 delay buffers took 9.8 mW on every cycle, idle or not.
+# A chain of n steps of 18 ps has HB4xp67 cells counted as 3 steps, then BUFx2
+# cells for the rest, the last of them next to the leaf for its drive; the later
+# rounds make up what a chain lacks (they only add delay). HB1xp67 and HB2xp67 were
+# tried for the rest in a trial whose chains had the order reversed (an HB2xp67
+# drove the leaf), and are not used.
 set coarse_masters [list [list [[ord::get_db] findMaster HB4xp67_ASAP7_75t_SL] 3.0]]
 
-# Cells of a chain of count steps, the one next to the leaf first
+# Cells of a chain of count steps, in the order of insertion: the last is next to
+# the leaf. (The third to fifth trials of runs/21 had the order reversed, so a chain
+# with an HB4xp67 drove its leaf from it, at up to 98 ps of slew.)
 proc balance_chain_masters {count} {
   global delay_master coarse_masters
   if {$count <= 0} {
@@ -34,7 +35,7 @@ proc balance_chain_masters {count} {
     set rest [expr {$rest - $number * $steps}]
     set far [concat $far [lrepeat $number $master]]
   }
-  concat [lrepeat [expr {1 + int(round($rest))}] $delay_master] $far
+  concat $far [lrepeat [expr {1 + int(round($rest))}] $delay_master]
 }
 
 proc balance_arrival {pin} {
@@ -172,7 +173,7 @@ proc balance_block_registers {net} {
 }
 
 # Delay of count steps at a cell's clock input (each inserted cell goes between the
-# feed and the one inserted before it, so the first is next to the cell)
+# one inserted before it and the cell, so the last is next to the cell)
 proc balance_insert {inst count {stem clk_balance}} {
   global balance_block balance_added balance_names
   set masters [balance_chain_masters $count]

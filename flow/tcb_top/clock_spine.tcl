@@ -15,8 +15,9 @@ set spine_count 0
 set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 # A feeder ends at one region root. In runs/20 its 181 BUFx24 took 4.5 mW on every
-# cycle; a BUFx12f drives one step of the wide rule and a root (see below).
-set feed_master $leaf_master
+# cycle; a BUFx8 drives one step of the wide rule and a root (see below), and its
+# smaller input load on the spine brought the tile pins 12 ps earlier (runs/21).
+set feed_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 set spine_step 150.0
 set cluster_size 24
 set cluster_span 30.0
@@ -356,9 +357,9 @@ puts "Trunk nets on the wide rule: $trunk_nets"
 # buffers drive their registers directly, because the builder put two levels of
 # buffers under each of them, and those gates were the late end of the block.
 lappend builder_nets [[[$spine_block findBTerm pclk] getNet] getName]
-# The region trees span at most 40 um over 16 heads: the builder gets BUFx12f and
-# BUFx8 for them, where config.mk's BUFx24 and BUFx16f put 288 BUFx24 into 96
-# regions that took 6.4 mW on every cycle (runs/20).
+# The region trees span at most 40 um over 16 heads: the builder gets BUFx8 and
+# BUFx6f for them, where config.mk's BUFx24 and BUFx16f put 288 BUFx24 into the
+# regions, which took 6.4 mW on every cycle (runs/20).
 set builder_args {}
 set skip 0
 foreach word $::env(CTS_ARGS) {
@@ -372,7 +373,7 @@ foreach word $::env(CTS_ARGS) {
   }
   lappend builder_args $word
 }
-lappend builder_args -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+lappend builder_args -root_buf BUFx8_ASAP7_75t_SL -buf_list {BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set ::env(CTS_ARGS) [concat $builder_args [list -clk_nets [join $builder_nets " "]]]
 puts "Builder arguments: $::env(CTS_ARGS)"
 puts "Builder nets: [llength $builder_nets]"
