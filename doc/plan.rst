@@ -573,35 +573,37 @@ against 33.6 mW of standard cells in all (``power/idle/tcb_top/power/instances.t
 of ``scripts/power_ratio.py``). The idle and quarter-load ratios need about 10.5 mW
 less of it. Since runs/21:
 
-- a delay of n steps is a BUFx2 next to the leaf, then HB4xp67 (SLVT) cells counted
-  as three steps each, and BUFx2 cells for the rest. In chains of their own kind
+- a delay of n steps is HB4xp67 (SLVT) cells counted as three steps each, then
+  BUFx2 cells for the rest, the last next to the leaf. In chains of their own kind
   (``scripts/delay_cells.tcl``) the HB4xp67 gives 61.3 ps at SS for 0.76 of a
   BUFx2's power at TT (16.0 ps), and keeps 0.54 of its SS delay at FF (BUFx2 0.56);
-  in the tree it gave 64.0 ps at SS and 0.49 of that at FF (BUFx2 20.5 ps and 0.50).
-  HB1xp67 and HB2xp67 were tried for the rest and saved little in the tree, where
-  they were much slower than in their own chains;
-- the region trees are built of BUFx12f and BUFx8 (``clock_spine.tcl``), and the
-  feeders are BUFx12f.
+  in the tree it gave 54.7 ps at SS and 0.52 of that at FF (BUFx2 21.1 ps and 0.49);
+- the region trees are built of BUFx8 and BUFx6f (``clock_spine.tcl``), and the
+  feeders are BUFx8, whose smaller load on the spine also brings the tile pins
+  12 ps earlier;
+- the SRAM clocks may also be taken from the feeders and ribs
+  (``memory_clocks.tcl``): with smaller region buffers the region nets near the code
+  memories came later, and those memories were fed from nets 186 to 226 um away in
+  one trial (36 to 49 um with the feeders).
 
 The tree stage of runs/18's placement, with and without these changes, measured by
-``scripts/clock_power.tcl`` (placement estimates, SS; runs/21, fourth trial):
+``scripts/clock_power.tcl`` (placement estimates, SS; runs/21, sixth trial):
 
 ============================  ==============  ==============
 Clock cells above the gates   runs/18 tree    runs/21 trial
 ============================  ==============  ==============
-delay cells                   4,195, 8.53 mW  2,089, 4.74 mW
-region trees                  288, 6.52 mW    288, 3.17 mW
-feeders                       181, 4.84 mW    181, 2.62 mW
-all                           4,782, 22.0 mW  2,676, 12.6 mW
+delay cells                   4,195, 8.53 mW  2,243, 5.11 mW
+region trees                  288, 6.52 mW    288, 2.44 mW
+feeders                       181, 4.84 mW    181, 1.82 mW
+all                           4,782, 22.0 mW  2,830, 11.5 mW
 ============================  ==============  ==============
 
-The leaves after the tree stage's balance spanned 557.6 to 678.3 ps against 558.6 to
-665.1 ps, under the last tile column at 681.2 ps. With the region trees on BUFx12f
-their nets near the code memories came later, and the memories' clocks were taken
-from nets 186 to 226 um away (third trial); ``memory_clocks.tcl`` now also takes the
-feeders and ribs, and they come from 36 to 49 um. The tree stage's hold repair (5 ps
-margin at FF) put in 3,761 buffers against 2,827. The routed figures of the changed
-tree are open.
+After the tree stage's balance the last tile column came at 669.3 ps (681.2 ps
+before) and the other leaves at 539.8 to 666.6 ps, median 607.2 ps, against 558.6 to
+665.1 ps, median 625.5 ps: the new chains come shorter, which the balance on the
+global routes makes up. The leaves' input slew stays within 39.3 ps at SS. The tree
+stage's hold repair (5 ps margin at FF) put in 3,620 buffers against 2,827. The
+routed figures of the changed tree are open.
 
 Structure
 ^^^^^^^^^
