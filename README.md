@@ -47,6 +47,20 @@ and clocks (the port registers now lie within the window at SS, TT and FF, and
 - lvs: one short on M5 between two record nets at the edge of `u_tile_9`, one of the
   detailed route's two last marks.
 
+Two changes have landed since runs/20 and have not yet been through a routed run of
+the top with both:
+
+- the repair stage (9469f84) now estimates the nets that it makes from their
+  placement, where runs/20 timed them with no wire, balances the port registers to
+  both the reference (sign-off's 44.4 ps) and their own mean (the plan's 25 ps), and
+  routes the whole block globally before its detailed route. Run again on runs/18's
+  routes (runs/21), its `repair_design` put in 810 buffers against 373;
+- the top's clock tree (27fdc2b, 8d73c96): delay chains mostly of HB4xp67 cells, and
+  region trees and feeders of BUFx8 in place of BUFx24, for the power ratios. At the
+  tree stage of runs/18's placement the clock cells above the gates fall from 22.0 to
+  11.5 mW (placement estimates, SS) with the leaves in the same window (runs/21,
+  doc/plan.rst, "Delay cells and the tree's power"); nothing of it is routed yet.
+
 The record bus runs from the east tile column's `res_out` to the accumulator's
 selects, and its routes go round the crowded channel east of the array. The repair
 stage sizes its repeaters with no wire, and repeaters cut from the routed slews
@@ -119,3 +133,13 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make checks` | the project's own checks: four-state, scan shift, cell shares, flat timing, power ratios, utilization |
 
 Build output goes to `build/`, which may be a link to a cache folder.
+
+A `make signoff` from an empty build folder takes longer than a working day: the
+tile about 2 h 10 min to its views (runs/18), the top about 3 h 40 min to its
+detailed route, the detailed route and the repair stage (which routes the block again)
+about 2 h 30 min each, and the top's sign-off another hour without DRC, which alone
+has run for over 2.5 hours at the top. Each flow stage leaves a stamp holding the
+hash of its inputs' content (`build/flow/LEVEL/stamps/`), so a `make signoff` that
+is stopped goes on from the last stage that ended when it is started again on the
+same build folder, and a stage runs again only when the content of its inputs
+changes.
