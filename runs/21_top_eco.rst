@@ -62,7 +62,8 @@ the port arrivals of runs/20 (the same routes), ``eco.tcl`` of 9469f84, 14 threa
   violations after the first pass (runs/20: 30,571) and 4,512 after the second
   (4,123).
 
-RESULTS
+The detailed route was still running when this record was written (its third pass
+began at 21:34); its end, the final stage and sign-off are not recorded here yet.
 
 Tree stage with cheaper clock cells
 -----------------------------------
