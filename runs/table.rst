@@ -58,6 +58,8 @@ top place (16)     detailed placement  --        --        --            --     
 top repair (19)    GDS, sign-off       -420.8    -1,957    -6.6          0         1    flow of 7b5d636; DRC and routing unfinished
 top repair (20)    stopped in groute   --        --        --            --        --   995 repeaters; incremental route over 1 h
 top repair (20)    GDS, s/o w/o DRC    -52.3     -344      +3.0          0         2    b788716, 8b1b597 constraints; gating checks
+top tree (21)      tree stage, trials  --        --        --            --        --   clock cells 22.0 to 11.5 mW
+top repair (21)    global route        --        --        --            477       --   9469f84; 810 repair buffers
 =================  ==================  ========  ========  ============  ========  ===  =========================
 
 Setup figures are at SS with the 5% derates and 30 ps of uncertainty. Before the
