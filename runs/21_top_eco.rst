@@ -62,8 +62,48 @@ the port arrivals of runs/20 (the same routes), ``eco.tcl`` of 9469f84, 14 threa
   violations after the first pass (runs/20: 30,571) and 4,512 after the second
   (4,123).
 
-The detailed route was still running when this record was written (its third pass
-began at 21:34); its end, the final stage and sign-off are not recorded here yet.
+- Detailed route: 15 passes, 2 h 36 min, ending with one mark, a metal spacing on
+  M4 between ``tile_record[6857]`` and ``u_tile_9`` at (318.73, 287.66), 0.2 um south
+  of the tile's pin ``res_out[593]`` (318.720 to 318.816, 287.856 to 287.880). The
+  same net had runs/20's short, at the same pin, so the access to this pin is the
+  cause to look at.
+- Final stage (``do-finish do-gds``): 26 min.
+
+Sign-off (22:33 on, ``--only`` all groups but design, bench, coverage, mutants, DRC
+and routing, as in runs/20, 6 jobs) against runs/20:
+
+==================  ===========================================  ===========================================
+Check               runs/20                                      runs/21
+==================  ===========================================  ===========================================
+setup, SS           -52.3 ps, 20 endpoints (gating checks)       -251.0 ps, 519 endpoints, worst
+                                                                 ``u_accumulator.carry_sums[511]`` to
+                                                                 ``write_q[639]``
+setup, TT and FF    pass                                         -95.1 ps (4 endpoints), -9.6 ps (1)
+hold                passes at every corner                       -101.9 / -115.7 / -122.8 ps at SS / TT / FF
+                                                                 (53, 132 and 481 endpoints), worst the scan
+                                                                 link ``u_result_stream.output_port[45]`` to
+                                                                 ``u_accumulator.carry_sums[508]/SI``
+slew pins           745 / 576 / 580                              1,021 / 828 / 793 (worst 1.545 ns)
+capacitance pins    0                                            5 (worst ``place25630/Y``, 106.3 fF)
+lvs                 one short                                    passes
+==================  ===========================================  ===========================================
+
+The repair stage of this run made the layout worse in timing and slew, though every
+repair it made was sized on wire. The cause is the global route of the whole block
+that replaced the incremental one: the repair was timed on the SPEF of runs/18's
+routes, and the new global route, which ended with 477 overflows where runs/18's had
+none, gave every net new guides, so the detailed route moved nets that the repair had
+left alone. The new setup misses are in the accumulator (its carry sums to its write
+registers), the hold misses on scan links into the accumulator, and 276 more record
+nets miss slew. The one gain is that the short of runs/20 is gone.
+
+What this shows for the stage: the global route must keep the guides of the nets that
+the repair does not touch, as the incremental route did, and the setup repair's
+``GRT-0703`` under the incremental route has to be found at its cause (which of its
+moves leaves a pin off the route) rather than avoided by routing everything again.
+The layout of runs/20 stays the better one; its databases are kept outside the build
+folder. This run's clocks group, flat timing and cell shares had not ended when this
+record was written.
 
 Tree stage with cheaper clock cells
 -----------------------------------

@@ -47,14 +47,21 @@ and clocks (the port registers now lie within the window at SS, TT and FF, and
 - lvs: one short on M5 between two record nets at the edge of `u_tile_9`, one of the
   detailed route's two last marks.
 
-Two changes have landed since runs/20 and have not yet been through a routed run of
-the top with both:
+Two changes have landed since runs/20:
 
 - the repair stage (9469f84) now estimates the nets that it makes from their
   placement, where runs/20 timed them with no wire, balances the port registers to
   both the reference (sign-off's 44.4 ps) and their own mean (the plan's 25 ps), and
   routes the whole block globally before its detailed route. Run again on runs/18's
-  routes (runs/21), its `repair_design` put in 810 buffers against 373;
+  routes (runs/21), its `repair_design` put in 810 buffers against 373, but the
+  layout came out worse than runs/20's: sign-off (same groups as runs/20) reads setup
+  -251.0 ps at SS (519 endpoints), hold -101.9 to -122.8 ps at SS, TT and FF, and
+  1,021 slew and 5 capacitance pins at SS, while lvs now passes (the detailed route
+  left one spacing mark at a pin of `u_tile_9`, on the net that had runs/20's short).
+  The cause is the new global route of the whole block, which ended with 477
+  overflows and gave every net new guides after a repair timed on runs/18's routes;
+  the stage has to keep the guides of the nets that it leaves alone (runs/21). runs/20
+  stays the better layout, and its figures below stand as the top's best;
 - the top's clock tree (27fdc2b, 8d73c96): delay chains mostly of HB4xp67 cells, and
   region trees and feeders of BUFx8 in place of BUFx24, for the power ratios. At the
   tree stage of runs/18's placement the clock cells above the gates fall from 22.0 to
@@ -86,6 +93,7 @@ c7ad324. Figures name the run and the commit of their sources.
 | Core clock, top, fifth run | 888.9 ps at SS | extracted, partial sign-off: setup -279.1 ps at SS (21 endpoints), -81.3 ps at TT; hold -23.7 ps at FF (157 endpoints), -10.6 ps at TT | `signoff --only slack,clocks,electrical,size`, runs/16 (73d0610) |
 | Core clock, top, after the repair stage | 888.9 ps at SS | extracted, full sign-off: setup -420.8 ps at SS (8 endpoints), -193.5 ps at TT, -50.3 ps at FF; hold -4.4 ps at SS (2 endpoints), -6.6 ps at FF (29 endpoints) | `signoff`, runs/19 (flow of 7b5d636) |
 | Core clock, top, second repair stage | 888.9 ps at SS | extracted, sign-off without DRC and routing: setup -52.3 ps at SS (20 clock-gating endpoints), passes at TT and FF; hold passes at SS, TT and FF | `signoff --only ...`, runs/20 (routes of runs/18, repair stage and constraints of b788716) |
+| Core clock, top, third repair stage | 888.9 ps at SS | extracted, sign-off without DRC and routing: setup -251.0 ps at SS (519 endpoints), -95.1 ps at TT, -9.6 ps at FF; hold -101.9 / -115.7 / -122.8 ps at SS / TT / FF | `signoff --only ...`, runs/21 (routes of runs/18, repair stage of 9469f84) |
 | Pass length (`slot_cycles`) | at most 68 | 68 | top bench, run `saturated` (c7ad324) |
 | Input stalls at 81.84 Msps | 0 | 0 | top bench, run `full` (c7ad324) |
 | SLVT share | at most 32% | tile 12.5%, top 4.5%, block 10.9% | `scripts/cell_shares.py`, runs/15 (3d8c78a) |
@@ -104,6 +112,7 @@ c7ad324. Figures name the run and the commit of their sources.
 | partial run, fifth top | -- | 73d0610 (runs/16): size passes; slack, clocks (port registers at FF only) and electrical open |
 | full run, repaired top | -- | flow of 7b5d636 (runs/19): slack, clocks (port registers at SS and FF) and electrical (718 slew pins) open; the other groups in the Status section pass |
 | run without DRC and routing, second repair stage | -- | b788716 on the routes of runs/18 (runs/20): slack (setup at SS on 20 gating checks), electrical (745 slew pins) and lvs (one short) open; clocks passes; the other groups in the Status section pass |
+| run without DRC and routing, third repair stage | -- | 9469f84 on the routes of runs/18 (runs/21): slack (setup -251.0 ps at SS, hold at every corner) and electrical (1,021 slew and 5 capacitance pins) open; lvs passes; size, structure, placement, equivalence, crossings, parasitics, corners, grid, power and rtl pass |
 | mutants | 29 of 30, 16 of 20 | 26 of 30, 18 of 20 (c7ad324, runs/15); the six survivors are those of runs/11, which change no port |
 
 The project's own checks (`make checks`) on the top of runs/20 (b788716): the scan
