@@ -86,6 +86,8 @@ hold                passes at every corner                       -101.9 / -115.7
 slew pins           745 / 576 / 580                              1,021 / 828 / 793 (worst 1.545 ns)
 capacitance pins    0                                            5 (worst ``place25630/Y``, 106.3 fF)
 lvs                 one short                                    passes
+clocks (port skew)  17.5 / 31.6 / 40.5 ps at SS / TT / FF        passes at SS; 49.2 ps at TT, 57.2 ps at FF
+                                                                 (at most 44.4), ``skid_valid`` latest
 ==================  ===========================================  ===========================================
 
 The repair stage of this run made the layout worse in timing and slew, though every
@@ -101,9 +103,12 @@ What this shows for the stage: the global route must keep the guides of the nets
 the repair does not touch, as the incremental route did, and the setup repair's
 ``GRT-0703`` under the incremental route has to be found at its cause (which of its
 moves leaves a pin off the route) rather than avoided by routing everything again.
-The layout of runs/20 stays the better one; its databases are kept outside the build
-folder. This run's clocks group, flat timing and cell shares had not ended when this
-record was written.
+The port registers' balance was set on the arrivals of runs/18's routes, and the new
+route of their branches put them outside the window at TT and FF. The layout of
+runs/20 stays the better one; its databases are kept outside the build folder. Size,
+structure, placement, equivalence, crossings, parasitics, corners, grid, power, rtl,
+macros, gate-level simulation, constraints, exceptions and sdc pass; IR drop, flat
+timing and cell shares had not ended when this record was written.
 
 Tree stage with cheaper clock cells
 -----------------------------------
