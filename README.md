@@ -37,8 +37,8 @@ groups but design, bench, coverage and mutants, which read only the RTL and the 
 and passed on them in runs/19, and DRC and routing: DRC alone ran for over 2.5 hours
 on runs/19's layout without ending) passes size, structure, placement, equivalence, crossings, grid, macros,
 parasitics, corners, rtl, gate-level simulation, constraints, exceptions, sdc, power
-and clocks (the port registers now lie within the window at SS, TT and FF, and
-`tcb_top:clocks` left `signoff/pending`), and is open on:
+and clocks (the port registers lie within the window at SS, TT and FF; the
+`tcb_top:clocks` row now in `signoff/pending` is that of runs/21), and is open on:
 
 - slack: setup -52.3 ps at SS on 20 clock-gating checks of the accumulator's flag
   gates (TT and FF pass; hold passes at every corner, where runs/19 read -4.4 ps at SS
