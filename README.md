@@ -45,7 +45,8 @@ and clocks (the port registers lie within the window at SS, TT and FF; the
   and -6.6 ps at FF). The record bus, -420.8 ps in runs/19, passes;
 - electrical: 745 slew pins at SS on the record bus, no capacitance pin;
 - lvs: one short on M5 between two record nets at the edge of `u_tile_9`, one of the
-  detailed route's two last marks.
+  detailed route's two last marks (lvs passes on runs/21, and `signoff/pending`, which
+  follows the latest sign-off, has no lvs row).
 
 Two changes have landed since runs/20:
 
