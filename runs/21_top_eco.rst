@@ -103,12 +103,18 @@ What this shows for the stage: the global route must keep the guides of the nets
 the repair does not touch, as the incremental route did, and the setup repair's
 ``GRT-0703`` under the incremental route has to be found at its cause (which of its
 moves leaves a pin off the route) rather than avoided by routing everything again.
+IR drop fails on VSS: 2.056% at ``clk_ports_east_27`` (runs/20: 1.93%). The verdict of
+this sign-off: ``SIGNOFF FAIL tcb_top: 16 passed; failed: ir, lvs (only its stale
+pending row), clocks; open: slack, electrical``. Flat timing at SS
+(``scripts/flat_timing.py``): tile registers up to 685.7 ps (runs/20: 678.5), block
+skew 237.9 ps (138.2), port registers within 16.1 ps of their mean (13.8); the FF
+figures had not ended when this record was written.
+
 The port registers' balance was set on the arrivals of runs/18's routes, and the new
 route of their branches put them outside the window at TT and FF. The layout of
 runs/20 stays the better one; its databases are kept outside the build folder. Size,
 structure, placement, equivalence, crossings, parasitics, corners, grid, power, rtl,
-macros, gate-level simulation, constraints, exceptions and sdc pass; IR drop, flat
-timing and cell shares had not ended when this record was written.
+macros, gate-level simulation, constraints, exceptions and sdc pass.
 
 Tree stage with cheaper clock cells
 -----------------------------------

@@ -58,7 +58,8 @@ Two changes have landed since runs/20:
   layout came out worse than runs/20's: sign-off (same groups as runs/20) reads setup
   -251.0 ps at SS (519 endpoints), hold -101.9 to -122.8 ps at SS, TT and FF, and
   1,021 slew and 5 capacitance pins at SS, and the port registers fall outside
-  their window at TT and FF (49.2 and 57.2 ps against 44.4), while lvs now passes (the detailed route
+  their window at TT and FF (49.2 and 57.2 ps against 44.4) and the VSS drop reads
+  2.056% (at most 2%; flat timing at SS: block skew 237.9 ps), while lvs now passes (the detailed route
   left one spacing mark at a pin of `u_tile_9`, on the net that had runs/20's short).
   The cause is the new global route of the whole block, which ended with 477
   overflows and gave every net new guides after a repair timed on runs/18's routes;
@@ -114,7 +115,7 @@ c7ad324. Figures name the run and the commit of their sources.
 | partial run, fifth top | -- | 73d0610 (runs/16): size passes; slack, clocks (port registers at FF only) and electrical open |
 | full run, repaired top | -- | flow of 7b5d636 (runs/19): slack, clocks (port registers at SS and FF) and electrical (718 slew pins) open; the other groups in the Status section pass |
 | run without DRC and routing, second repair stage | -- | b788716 on the routes of runs/18 (runs/20): slack (setup at SS on 20 gating checks), electrical (745 slew pins) and lvs (one short) open; clocks passes; the other groups in the Status section pass |
-| run without DRC and routing, third repair stage | -- | 9469f84 on the routes of runs/18 (runs/21): slack (setup -251.0 ps at SS, hold at every corner), electrical (1,021 slew and 5 capacitance pins) and clocks (port skew at TT and FF) open; lvs passes; size, structure, placement, equivalence, crossings, parasitics, corners, grid, power, rtl, macros, gate-level simulation, constraints, exceptions and sdc pass; IR drop not recorded |
+| run without DRC and routing, third repair stage | -- | 9469f84 on the routes of runs/18 (runs/21): slack (setup -251.0 ps at SS, hold at every corner), electrical (1,021 slew and 5 capacitance pins) clocks (port skew at TT and FF) and IR drop (VSS 2.056%) fail or are open; lvs passes; size, structure, placement, equivalence, crossings, parasitics, corners, grid, power, rtl, macros, gate-level simulation, constraints, exceptions and sdc pass |
 | mutants | 29 of 30, 16 of 20 | 26 of 30, 18 of 20 (c7ad324, runs/15); the six survivors are those of runs/11, which change no port |
 
 The project's own checks (`make checks`) on the top of runs/20 (b788716): the scan
