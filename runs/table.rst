@@ -61,6 +61,7 @@ top repair (20)    GDS, s/o w/o DRC    -52.3     -344      +3.0          0      
 top tree (21)      tree stage, trials  --        --        --            --        --   clock cells 22.0 to 11.5 mW
 top repair (21)    global route        --        --        --            477       --   9469f84; 810 repair buffers
 top repair (21)    GDS, s/o w/o DRC    -251.0    -26,590   -122.8        477       1    worse: whole block routed again
+eco guides (22)    global route        --        --        --            0         --   touched nets only: 2,849 rerouted
 =================  ==================  ========  ========  ============  ========  ===  =========================
 
 Setup figures are at SS with the 5% derates and 30 ps of uncertainty. Before the
