@@ -62,9 +62,12 @@ Two changes have landed since runs/20:
   2.056% (at most 2%; flat timing at SS: block skew 237.9 ps), while lvs now passes (the detailed route
   left one spacing mark at a pin of `u_tile_9`, on the net that had runs/20's short).
   The cause is the new global route of the whole block, which ended with 477
-  overflows and gave every net new guides after a repair timed on runs/18's routes;
-  the stage has to keep the guides of the nets that it leaves alone (runs/21). runs/20
-  stays the better layout, and its figures below stand as the top's best;
+  overflows and gave every net new guides after a repair timed on runs/18's routes
+  (runs/21). Since 9c3da27 the stage keeps the first global route of every net that
+  it leaves alone and routes only the touched nets again, incrementally (2,849 nets,
+  no overflow, in a trial on runs/18's routes that stopped before the detailed route;
+  runs/22). runs/20 stays the better layout, and its figures below stand as the
+  top's best;
 - the top's clock tree (27fdc2b, 8d73c96): delay chains mostly of HB4xp67 cells, and
   region trees and feeders of BUFx8 in place of BUFx24, for the power ratios. At the
   tree stage of runs/18's placement the clock cells above the gates fall from 22.0 to
