@@ -72,7 +72,11 @@ Two changes have landed since runs/20:
   region trees and feeders of BUFx8 in place of BUFx24, for the power ratios. At the
   tree stage of runs/18's placement the clock cells above the gates fall from 22.0 to
   11.5 mW (placement estimates, SS) with the leaves in the same window (runs/21,
-  doc/plan.rst, "Delay cells and the tree's power"); nothing of it is routed yet.
+  doc/plan.rst, "Delay cells and the tree's power"). In the clean-checkout build
+  (runs/23, the same placement) the global route ends with no overflow, and after
+  its rebalance, which adds 1,308 delay cells where runs/18's added 277, the clock
+  cells above the gates read 13.64 mW against runs/18's 22.45 mW (SS, placement
+  estimates); its detailed route and the power reports on it are open.
 
 The record bus runs from the east tile column's `res_out` to the accumulator's
 selects, and its routes go round the crowded channel east of the array. The repair
