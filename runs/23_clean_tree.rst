@@ -86,3 +86,27 @@ all                          5,059, 22.45 mW         4,138, 13.64 mW
 The tree saves 8.8 mW at SS on these estimates, against the 10.5 mW that runs/20's
 ratios need (measured at TT on extracted routes, where the same cells draw more).
 Whether the ratios pass is for the power reports of the routed block.
+
+A thinner chain, tried and not adopted
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The BUFx2 cells inside a chain drive only the next delay cell. HB1xp67 (SLVT) gives
+the same delay in a chain of its own kind (16.2 against 16.0 ps at SS) for 0.44 of a
+BUFx2's power at TT (runs/21). Two measurements, in scratch sessions and a build
+folder of their own, with one thread beside the global route:
+
+- on this run's ``5_1_grt_balanced.odb``, every BUFx2 delay cell whose only load is
+  another delay cell (2,250 cells) swapped to HB1xp67: the clock group of
+  ``report_power`` (SS, placement estimates) falls from 18.6 to 16.5 mW, and the
+  leaves come -2.7 to +19.1 ps later (median +7.0 ps), so HB1xp67 is slower than a
+  BUFx2 in the tree;
+- the tree stage on the same placement with chains of HB4xp67, then HB1xp67, then one
+  BUFx2 at the leaf (a change to ``balance_chain_masters``, not committed): 2,178
+  delay cells (187 HB4xp67, 780 HB1xp67, 1,211 BUFx2), leaves 542.1 to 666.6 ps
+  (median 607.8 ps), 3,800 hold buffers (3,620), clock cells above the gates
+  10.61 mW against 11.47 mW.
+
+The change saves about 1 mW at the tree stage and up to 2 mW after the global route's
+rebalance. It would send this build back to its tree stage, so it waits for the power
+reports of the routed block with the tree of 8d73c96: it is the next step if the
+ratios still miss there.
