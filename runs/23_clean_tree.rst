@@ -9,8 +9,8 @@ route, ran from the stamps with ``make flow-tcb_top-groute`` on the same clone m
 to 9b43cb5 (the later commits change only the repair stage, which runs after the
 detailed route, and documents), on the pinned thread counts (tile 8, top 14). The
 top's tree is that of 8d73c96 (HB4xp67 delay chains, BUFx8 region trees and feeders).
-Detailed routing of the top followed (see the end); the repair stage, finish and
-sign-off were not reached in this session.
+The top's detailed route was started on the same build once the global route stage
+had ended; its result, the repair stage, finish and sign-off are not in this record.
 
 Tile
 ----
