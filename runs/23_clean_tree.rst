@@ -9,8 +9,9 @@ route, ran from the stamps with ``make flow-tcb_top-groute`` on the same clone m
 to 9b43cb5 (the later commits change only the repair stage, which runs after the
 detailed route, and documents), on the pinned thread counts (tile 8, top 14). The
 top's tree is that of 8d73c96 (HB4xp67 delay chains, BUFx8 region trees and feeders).
-The top's detailed route was started on the same build once the global route stage
-had ended; its result, the repair stage, finish and sign-off are not in this record.
+The top's detailed route was started on the same build at 04:50, once the global
+route stage had ended; its result, the repair stage, finish and sign-off are not in
+this record.
 
 Tile
 ----
@@ -63,6 +64,11 @@ setup after setup repair     -163.7 ps (scan_out)    -171.4 ps (scan_out),
                                                      TNS -320
 hold endpoints before hold   14,884                  14,381
 repair (25 ps margin)
+hold buffers at global route 14,558                  13,138
+after hold repair            setup -165.5 ps, TNS    setup -171.3 ps, TNS
+                             -501, hold +6.8 ps      -995, hold +3.2 ps
+stage ended                  1 h 4 min of hold       1 h 14 min of hold
+                             repair                  repair, 04:50
 ===========================  ======================  ======================
 
 At the tree stage the tile column sat 50 ps after the target; on the global routes it
