@@ -62,7 +62,7 @@ top tree (21)      tree stage, trials  --        --        --            --     
 top repair (21)    global route        --        --        --            477       --   9469f84; 810 repair buffers
 top repair (21)    GDS, s/o w/o DRC    -251.0    -26,590   -122.8        477       1    worse: whole block routed again
 eco guides (22)    global route        --        --        --            0         --   touched nets only: 2,849 rerouted
-clean tree (23)    tree stage          -169.3    --        --            --        --   8d73c96; 3,620 hold buffers; 11.47 mW
+clean tree (23)    clock tree          -281.2    -1,077    --            --        --   8d73c96, worst at scan_out; 3,620 hold buffers
 clean tree (23)    global route        -171.3    -995      +3.2          0         --   1,308 rebalance cells; 13,138 hold buffers
 =================  ==================  ========  ========  ============  ========  ===  =========================
 
