@@ -602,8 +602,16 @@ After the tree stage's balance the last tile column came at 669.3 ps (681.2 ps
 before) and the other leaves at 539.8 to 666.6 ps, median 607.2 ps, against 558.6 to
 665.1 ps, median 625.5 ps: the new chains come shorter, which the balance on the
 global routes makes up. The leaves' input slew stays within 39.3 ps at SS. The tree
-stage's hold repair (5 ps margin at FF) put in 3,620 buffers against 2,827. The
-routed figures of the changed tree are open.
+stage's hold repair (5 ps margin at FF) put in 3,620 buffers against 2,827.
+
+On the global routes of the clean-checkout build (runs/23, the same placement) the
+last tile column comes at 703.4 ps, 34 ps later than at the tree stage, while the
+other leaves move less, so the rebalance adds 1,308 delay cells (runs/18: 277). After
+it the clock cells above the gates read 13.64 mW against runs/18's 22.45 mW (SS,
+placement estimates), a saving of 8.8 mW. HB1xp67 cells inside the chains, where a
+BUFx2 drives only the next delay cell, would save about 1 mW more at the tree stage
+and up to 2 mW after the rebalance (runs/23); they are held until the routed block's
+power reports.
 
 Structure
 ^^^^^^^^^
@@ -678,7 +686,10 @@ sign-off allows 5% of the period (44.4 ps). It adds delay buffers at early leave
 may take out a tree delay buffer that has only port registers behind it (runs/20).
 Balancing the port registers to their own mean had put the ingest registers 49.5 ps
 after the reference (runs/19). Slew, capacitance, setup and hold are then repaired on
-the same parasitics and the block is routed again in detail.
+the same parasitics, with the new nets estimated from their placement. Only the nets
+that the repair touched get new global routes, by the incremental router, and every
+other net keeps its first guide (runs/22; a global route of the whole block there
+gave every net a new guide, runs/21); the block is then routed again in detail.
 
 A gate copy at its largest drives 24 registers (about 14 fF of pins) and up to about
 25 fF of wire within 30 um. An ICGx8DC gives about 46 ps of clock slew at TT on that
