@@ -10,8 +10,9 @@ to 9b43cb5 (the later commits change only the repair stage, which runs after the
 detailed route, and documents), on the pinned thread counts (tile 8, top 14). The
 top's tree is that of 8d73c96 (HB4xp67 delay chains, BUFx8 region trees and feeders).
 The top's detailed route was started on the same build at 04:50, once the global
-route stage had ended; its result, the repair stage, finish and sign-off are not in
-this record.
+route stage had ended, and its make stage ended at 07:11 (2 h 20 min, 15 passes, 30,075
+violations after the first and 1 after the last; runs/18: 30,004 and 1). The repair
+stage, finish and sign-off are not in this record.
 
 Tile
 ----

@@ -64,6 +64,7 @@ top repair (21)    GDS, s/o w/o DRC    -251.0    -26,590   -122.8        477    
 eco guides (22)    global route        --        --        --            0         --   touched nets only: 2,849 rerouted
 clean tree (23)    clock tree          -281.2    -1,077    --            --        --   8d73c96, worst at scan_out; 3,620 hold buffers
 clean tree (23)    global route        -171.3    -995      +3.2          0         --   1,308 rebalance cells; 13,138 hold buffers
+clean tree (23)    detailed route      --        --        --            0         1    15 passes, 2 h 20 min, 14 threads
 =================  ==================  ========  ========  ============  ========  ===  =========================
 
 Setup figures are at SS with the 5% derates and 30 ps of uncertainty. Before the

@@ -76,7 +76,8 @@ Two changes have landed since runs/20:
   (runs/23, the same placement) the global route ends with no overflow, and after
   its rebalance, which adds 1,308 delay cells where runs/18's added 277, the clock
   cells above the gates read 13.64 mW against runs/18's 22.45 mW (SS, placement
-  estimates); its detailed route and the power reports on it are open.
+  estimates). Its detailed route ended with one router mark (runs/23); the repair
+  stage, sign-off and the power reports on it are open.
 
 The record bus runs from the east tile column's `res_out` to the accumulator's
 selects, and its routes go round the crowded channel east of the array. The repair
