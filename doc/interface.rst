@@ -184,7 +184,9 @@ Writing ``ENABLE[k]`` sets all 32 enable bits of the group at once, so software 
 its own copy or reads the word first. A bit written to 0 while it was 1 disables the
 slot and toggles its generation bit, and the write completes only once the accumulator's
 copy of the generation has toggled too. A bit written to 1 changes no generation. A
-slot's busy bit is set when its context goes to a tile with the valid bit and cleared
+write that sets the bit of a slot that is still busy waits until that busy bit clears,
+because the generation has only one bit and a later disable would toggle it back to the
+value of the pass in flight. A slot's busy bit is set when its context goes to a tile with the valid bit and cleared
 when that pass's record has been written back or dropped. A ``BUSY`` read shows the bits
 as they stood a few cycles before it completes.
 
@@ -299,9 +301,10 @@ the design plan.
        state word is as before or advanced by exactly that pass.
      - no test
    * - Disable, then enable of one slot in consecutive accesses
-     - Only the disable toggles the generation, so a pass that was in flight at the
-       disable is dropped by the rule above, even when its record arrives after the
-       enable. A pass of the slot read between the two writes is sent invalid. Passes
+     - Only the disable toggles the generation. A pass that was in flight at the
+       disable keeps the slot busy, so the enable waits until its record has been judged,
+       and it is dropped by the rule above whatever writes follow. A pass of the slot read
+       between the two writes is sent invalid. Passes
        read after the enable are kept. The state word and the open row are those of the
        last kept pass, so the slot repeats that pass's phases on a later chunk. To
        restart a slot, use the sequence below instead.

@@ -231,7 +231,10 @@ Each slot also has an enable bit, a generation bit and a busy bit in flip-flops 
 core domain, all cleared by the core reset:
 
 - The enable bit is set and cleared by software. Clearing it toggles the generation
-  bit.
+  bit. An ``ENABLE`` write that sets the bit of a slot that is still busy waits in the
+  scheduler until that busy bit clears. With one generation bit, a second disable while
+  the first one's pass is still in flight would otherwise toggle the generation back to
+  that pass's value, and its record would be kept.
 - A pass carries the generation bit that was current when its context was read. The
   accumulator and the write-back drop a record whose generation is no longer
   current, so a pass that was in flight at a disable changes nothing.

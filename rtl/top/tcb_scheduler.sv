@@ -352,6 +352,7 @@ module tcb_scheduler (
   logic         bus_port;
   logic         bus_grant;
   logic         bus_refused;
+  logic         enable_held;
   logic [127:0] bus_row;
   logic [127:0] bus_source;
   logic [127:0] bus_merged;
@@ -526,8 +527,14 @@ module tcb_scheduler (
   // A state word may be written only while its slot is neither enabled nor busy.
   assign bus_refused = bus_writing & ~bus_word[2]
                      & (group_enable[bus_slot[4:0]] | group_busy[bus_slot[4:0]]);
-  assign enable_write = (bus_state == BUS_DECIDE) & (bus_kind == KIND_ENABLE) & bus_writing;
   assign toggle_bits = group_enable & ~bus_write_data;
+
+  // An enable of a slot that is still busy waits until its busy bit clears. The pass in
+  // flight was read before the slot's disable, and a second disable would toggle the
+  // generation back to that pass's value, so its record would be kept.
+  assign enable_held = bus_writing & ((bus_write_data & ~group_enable & group_busy) != '0);
+  assign enable_write = (bus_state == BUS_DECIDE) & (bus_kind == KIND_ENABLE) & bus_writing
+                      & ~enable_held;
 
   // Place the written word through fixed selects. Yosys turns a variable part-select write
   // into a select at a negative offset, which Verilator evaluates wrongly in that netlist.
@@ -580,7 +587,9 @@ module tcb_scheduler (
           bus_read_data <= '0;
           case (bus_kind)
             KIND_ENABLE: begin
-              if (bus_writing && toggle_bits != '0) begin
+              if (enable_held) begin
+                bus_state <= BUS_DECIDE;
+              end else if (bus_writing && toggle_bits != '0) begin
                 bus_state <= BUS_GENERATION;
                 generation_update <= 1'b1;
                 generation_word <= bus_group;
