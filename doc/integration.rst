@@ -59,12 +59,19 @@ sit, and the block's own tree takes it from there to every register. ``pclk`` ru
 200 MHz in both modes, is asynchronous to ``clk`` and enters on the north edge with the
 APB ports. The uncertainty is 30 ps for setup and 8 ps for hold on both clocks.
 
-The chip's tree delivers ``clk`` to the pin. The port budgets count from the mean clock
-arrival at the block's port registers, so the chip's registers on those paths should be
-clocked with that much more latency than the block's ``clk`` pin. The tables give the
-latencies of runs/15 on extracted parasitics, for ``clk`` from ``scripts/flat_timing.py``
-on the flat block and for ``pclk`` from the sign-off's clock arrival. A register's
-figure is midway between its early and its late arrival.
+The chip's tree delivers ``clk`` to the pin. The port budgets count from the clock
+arrival at one reference register of each clock (``at_mean_arrival`` in
+``constraints/tcb_top.sdc``). It is the top's register whose arrival, midway between its
+early and late arrival, lies nearest the mean over every register clock pin of that
+clock in the top at every corner, with the tiles and the SRAMs left out. The chip's
+registers on those paths should be clocked with the reference's latency more than the
+block's ``clk`` pin. Sign-off lets each port register lie up to 5% of the period
+(44.4 ps) from the reference, about a tenth of the 355 ps and 445 ps budgets. The
+reference's latency and the port registers' offsets from it have not yet been measured
+on a layout, so the tables give the latencies of runs/15 on extracted parasitics, for
+``clk`` from ``scripts/flat_timing.py`` on the flat block and for ``pclk`` from the
+sign-off's clock arrival. A register's figure is midway between its early and its late
+arrival.
 
 ========================================  ========  ========  ================
 ``clk`` pin to                            SS        FF        Specification
@@ -89,8 +96,8 @@ the views of the layout that is handed over.
 Port budgets
 ------------
 
-Each budget is the delay outside the block, from the mean clock arrival at the port
-registers. Minimum delays are 0 in both directions. Inputs are driven by a
+Each budget is the delay outside the block, from the clock arrival at its clock's
+reference register (see Clocks). Minimum delays are 0 in both directions. Inputs are driven by a
 ``BUFx4_ASAP7_75t_L`` and every output drives 4 fF. The scan shift mode runs both clocks
 at 5 ns.
 

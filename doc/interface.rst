@@ -55,7 +55,14 @@ for busy slots sets the pace and ``s_axis_tready`` is low more often (``backlog`
 A result is sent whole as ``1 + ceil(20 (4 TAPS + 4) / 64)`` beats, 13 with eight taps,
 with ``m_axis_tlast`` on the last beat. Results of different slots leave in any order,
 and a slot has at most one result waiting. A low ``m_axis_tready`` never holds up the
-samples and only leads to overruns (``overrun``).
+samples and only leads to overruns (``overrun``). Overruns also occur with
+``m_axis_tready`` high when more than about 270 slots have their epochs within one chunk
+period.
+
+While ``m_axis_tready`` is low the stream holds at most three results that are no longer
+pending: the tail of one in the port's register slice, one in the output buffer and one
+in the prefetch buffer. Every other row waits as pending, so a stall drops the rows of
+slots whose next record comes while they still wait.
 
 APB
 ~~~
@@ -107,7 +114,9 @@ stage therefore takes ``ctx_in`` at the end of the cycle after the one in which
 and strobes of one chain are at least two cycles apart. ``ctx_out`` and ``res_out`` of
 the tiles of a row change at the same clock edge, so the chain passes flop to flop.
 
-At ``bc_start`` the tile starts a pass with its context stage. If that context is valid,
+At ``bc_start`` the tile starts a pass with its context stage. The pass takes the stage
+as left by strobes up to the cycle before its ``bc_start``, and a strobe in the
+``bc_start`` cycle or later goes to the next pass. If that context is valid,
 it loads its record into the record stage 80 cycles later (``TILE_RECORD_DELAY``), and
 ``res_out`` shows it from the following cycle. The 64 beats of a pass come in
 consecutive cycles. A ``bc_start`` must come at least 68 cycles after the previous one,
@@ -148,8 +157,8 @@ column gives the value after a core reset. The memories are not reset.
      - ``OVERRUN``
      - RW
      - 0
-     - bits 15:0 results dropped by overrun, saturating at 65,535. A write of any value
-       clears it.
+     - bits 15:0 results dropped by overrun, saturating at 65,535, bits 31:16 read 0.
+       A write of any value clears it.
    * - 0x0100 + 4k
      - ``ENABLE[k]``
      - RW
@@ -219,12 +228,13 @@ Bits       Name        Meaning
 31:0       rho         carrier rate, 2^-32 cycle a sample
 61:32      r           code rate, 2^-32 twelfth a sample
 63:62      --          ignored
-77:64      pilot       E1: pair index in bits 68:64 (0 to 23). L1C: pilot Weil index
-91:78      pilot_ins   L1C: pilot insertion point
+77:64      pilot       E1: pair index in bits 68:64 (0 to 23), bits 77:69 ignored.
+                       L1C: pilot Weil index
+91:78      pilot_ins   L1C: pilot insertion point. Ignored with E1
 92         signal      0 E1, 1 L1C
 95:93      spacing     tap spacing minus one, in twelfths
-109:96     data        L1C: data Weil index
-123:110    data_ins    L1C: data insertion point
+109:96     data        L1C: data Weil index. Ignored with E1
+123:110    data_ins    L1C: data insertion point. Ignored with E1
 127:124    --          ignored
 =========  ==========  ===========================================================
 
@@ -273,7 +283,9 @@ the design plan.
      - ``start``
    * - Enable written during a round
      - The slot joins in its pass of the current round if that pass's contexts are read
-       after the write has taken effect, and in the next round otherwise.
+       after the write has taken effect, and in the next round otherwise. A round's
+       contexts are read only after its chunk's last beat, so an ``ENABLE`` write that
+       completes before then joins that round.
      - ``start``
    * - State-word write to an enabled or busy slot
      - ``pslverr``, no effect. The write is judged on the slot's enable and busy bits
@@ -415,9 +427,11 @@ The four-phase handshake never repeats an access. After a core reset the core si
 waits for the request to fall before it reports itself ready, so a request left high is
 never taken as a new one. A write interrupted by ``presetn`` takes effect if the APB
 side had already passed it to the core, which it does in the first cycle of the access
-phase in which the core is seen ready and idle. It is never performed twice. An access
-that the APB master holds open across ``presetn`` is taken as a new access once the
-reset ends.
+phase in which the core is seen ready and idle. A write that the master ends is never
+performed twice. A write that the master holds open across ``presetn`` is performed
+again after the reset, even if the core had already performed it, because the reset
+clears the request and the held access then starts afresh. Only an ``OVERRUN`` clear
+shows the repeat, as it clears the drops counted in between.
 
 The minimum lengths let each side see the other's reset. ``rst_n`` must be low for at
 least one ``pclk`` cycle after its synchronizer in the ``pclk`` domain has taken it, so

@@ -443,8 +443,11 @@ The result stream sends each pending row as one result of ``1 + ceil(20 (4 TAPS 
 beats (13 with eight taps), with the header first. The row stops being pending when the
 stream reads it. Results of different slots leave in any order. The result stream
 never holds up the samples: a stalled ``m_axis_tready`` only leads to overruns. With
-``m_axis_tready`` high, a chunk period carries about 270 results, far more epochs than
-one chunk can hold.
+``m_axis_tready`` high, a chunk period carries about 270 results (about 209 with the
+input saturated). Where more slots than that have their epochs within one chunk period,
+the rows still pending at their slots' next records are dropped as overruns. One row a
+slot, 13-beat results on a 64-bit stream and the next record one chunk period later set
+this limit, and every such drop is counted and flagged in the next result.
 
 A register slice stands at the port: a port register and a skid register of one beat
 each. ``m_axis_tready`` reaches only the port registers' clock gate and the skid flag at

@@ -41,8 +41,10 @@ and clocks (the port registers lie within the window at SS, TT and FF; the
 `tcb_top:clocks` row now in `signoff/pending` is that of runs/21), and is open on:
 
 - slack: setup -52.3 ps at SS on 20 clock-gating checks of the accumulator's flag
-  gates (TT and FF pass; hold passes at every corner, where runs/19 read -4.4 ps at SS
-  and -6.6 ps at FF). The record bus, -420.8 ps in runs/19, passes;
+  gates (TT and FF pass; hold passes at every corner with each tile as its Liberty
+  view, where runs/19 read -4.4 ps at SS and -6.6 ps at FF, while the flat timing of
+  the same layout, `scripts/flat_timing.py`, reads hold -1.4 ps at FF across the tile
+  boundary). The record bus, -420.8 ps in runs/19, passes;
 - electrical: 745 slew pins at SS on the record bus, no capacitance pin;
 - lvs: one short on M5 between two record nets at the edge of `u_tile_9`, one of the
   detailed route's two last marks (lvs passes on runs/21, and `signoff/pending`, which
@@ -103,7 +105,7 @@ c7ad324. Figures name the run and the commit of their sources.
 | Core clock, top, routed | 888.9 ps at SS | extracted: -204.6 ps setup at SS (95 endpoints), -5.3 ps at TT; hold passes at SS, -30.4 ps at TT and -66.5 ps at FF (48 endpoints) | `signoff`, runs/15 (3d8c78a) |
 | Core clock, top, fifth run | 888.9 ps at SS | extracted, partial sign-off: setup -279.1 ps at SS (21 endpoints), -81.3 ps at TT; hold -23.7 ps at FF (157 endpoints), -10.6 ps at TT | `signoff --only slack,clocks,electrical,size`, runs/16 (73d0610) |
 | Core clock, top, after the repair stage | 888.9 ps at SS | extracted, full sign-off: setup -420.8 ps at SS (8 endpoints), -193.5 ps at TT, -50.3 ps at FF; hold -4.4 ps at SS (2 endpoints), -6.6 ps at FF (29 endpoints) | `signoff`, runs/19 (flow of 7b5d636) |
-| Core clock, top, second repair stage | 888.9 ps at SS | extracted, sign-off without DRC and routing: setup -52.3 ps at SS (20 clock-gating endpoints), passes at TT and FF; hold passes at SS, TT and FF | `signoff --only ...`, runs/20 (routes of runs/18, repair stage and constraints of b788716) |
+| Core clock, top, second repair stage | 888.9 ps at SS | extracted, sign-off without DRC and routing: setup -52.3 ps at SS (20 clock-gating endpoints), passes at TT and FF; hold passes at SS, TT and FF with the tiles as Liberty views, and reads -1.4 ps at FF across the tile boundary in the flat timing (`scripts/flat_timing.py`) | `signoff --only ...`, runs/20 (routes of runs/18, repair stage and constraints of b788716) |
 | Core clock, top, third repair stage | 888.9 ps at SS | extracted, sign-off without DRC and routing: setup -251.0 ps at SS (519 endpoints), -95.1 ps at TT, -9.6 ps at FF; hold -101.9 / -115.7 / -122.8 ps at SS / TT / FF | `signoff --only ...`, runs/21 (routes of runs/18, repair stage of 9469f84) |
 | Pass length (`slot_cycles`) | at most 68 | 68 | top bench, run `saturated` (c7ad324) |
 | Input stalls at 81.84 Msps | 0 | 0 | top bench, run `full` (c7ad324) |
