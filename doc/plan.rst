@@ -566,7 +566,8 @@ delayed by wire. The delay cells are SLVT, which shrink to 0.5 to 0.6 (RVT 0.45)
 tile columns are matched by wire, and the port registers of both edges hang on one
 matched pair of branches, so that the groups that exchange data in one cycle see the
 same mix of wire and cells. The balance on the global routes is read at SS, and the
-flat timing of the routed block at both corners (``scripts/flat_timing.py``).
+flat timing of the routed block in both modes at both corners
+(``scripts/flat_timing.py``).
 
 Delay cells and the tree's power
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -152,7 +152,7 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make flow-tcb_tile-place`, `make flow-tcb_top-place` | flow of one level up to placement; `-synth`, `-floorplan`, `-cts`, `-route`, `-finish` for the other stages, and `-groute` for the top's global route with its clock rebalance and repair |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` at each level, the project's own checks (`make checks`) and the hand-off views with their read-back; it fails if any part fails |
 | `make views`, `make views-check` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty at SS and FF, netlists, SPEF, stand-alone SDC by mode), and their read-back with OpenSTA and KLayout |
-| `make checks` | the project's own checks: four-state, scan shift, cell shares, flat timing, power ratios, utilization |
+| `make checks` | the project's own checks: four-state, scan shift, cell shares, flat timing (functional and shift constraints, SS and FF), power ratios, utilization |
 
 Build output goes to `build/`, which may be a link to a cache folder.
 
