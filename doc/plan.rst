@@ -581,7 +581,7 @@ of ``scripts/power_ratio.py``). The idle and quarter-load ratios need about 10.5
 less of it. Since runs/21:
 
 - a delay of n steps is HB4xp67 (SLVT) cells counted as three steps each, then
-  BUFx2 cells for the rest, the last next to the leaf. In chains of their own kind
+  HB1xp67 cells of one step each, and one BUFx2 next to the leaf. In chains of their own kind
   (``scripts/delay_cells.tcl``) the HB4xp67 gives 61.3 ps at SS for 0.76 of a
   BUFx2's power at TT (16.0 ps), and keeps 0.54 of its SS delay at FF (BUFx2 0.56);
   in the tree it gave 54.7 ps at SS and 0.52 of that at FF (BUFx2 21.1 ps and 0.49);
@@ -615,10 +615,15 @@ On the global routes of the clean-checkout build (runs/23, the same placement) t
 last tile column comes at 703.4 ps, 34 ps later than at the tree stage, while the
 other leaves move less, so the rebalance adds 1,308 delay cells (runs/18: 277). After
 it the clock cells above the gates read 13.64 mW against runs/18's 22.45 mW (SS,
-placement estimates), a saving of 8.8 mW. HB1xp67 cells inside the chains, where a
-BUFx2 drives only the next delay cell, would save about 1 mW more at the tree stage
-and up to 2 mW after the rebalance (runs/23); they are held until the routed block's
-power reports.
+placement estimates), a saving of 8.8 mW, against the 10.5 mW that the ratios need.
+Inside a chain a delay cell drives only the next one, and there an HB1xp67 gives a
+BUFx2's delay (16.2 against 16.0 ps at SS) for 0.44 of its power at TT, so the chains
+now take HB1xp67 cells between the HB4xp67 cells and the BUFx2 at the leaf. At the
+tree stage of the same placement this gave 2,178 delay cells (187 HB4xp67, 780
+HB1xp67, 1,211 BUFx2), leaves at 542.1 to 666.6 ps (median 607.8 ps), 3,800 hold
+buffers against 3,620, and 10.61 mW above the gates against 11.47 mW (runs/23). On the
+global routes of runs/23, after the rebalance, a swap of 2,250 such BUFx2 cells gave
+about 2 mW less, with the leaves up to 19 ps later (median 7 ps).
 
 Structure
 ^^^^^^^^^

@@ -1,5 +1,5 @@
 # Clock balance procedures, shared by the tree stage and the global route
-global balance_block delay_master coarse_masters balance_added balance_names
+global balance_block delay_master middle_master coarse_masters balance_added balance_names
 set balance_block [ord::get_db_block]
 # SLVT delay buffers, about 18 ps each at SS: their delay shrinks to 0.6 of it at
 # FF, against 0.45 for RVT, nearer to the trunk's buffers and wire, so a padded
@@ -12,18 +12,20 @@ set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
 # the tree (runs/21, sixth trial at the tree stage, placement estimates) the BUFx2
 # gave 21.1 ps at SS and 0.49 of it at FF, and the HB4xp67 54.7 ps and 0.52.
 # runs/20's 4,471 BUFx2 delay buffers took 9.8 mW on every cycle, idle or not.
-# A chain of n steps of 18 ps has HB4xp67 cells counted as 3 steps, then BUFx2
-# cells for the rest, the last of them next to the leaf for its drive; the later
-# rounds make up what a chain lacks (they only add delay). HB1xp67 and HB2xp67 were
-# tried for the rest in a trial whose chains had the order reversed (an HB2xp67
-# drove the leaf), and are not used.
+# A chain of n steps of 18 ps has HB4xp67 cells counted as 3 steps, then HB1xp67
+# cells of one step each, and one BUFx2 next to the leaf for its drive; the later
+# rounds make up what a chain lacks (they only add delay). Inside a chain an HB1xp67
+# drives only the next delay cell, and gives a BUFx2's delay there (16.2 against
+# 16.0 ps at SS) for 0.44 of its power at TT. On runs/18's placement this took the
+# clock cells above the gates from 11.47 to 10.61 mW at the tree stage (runs/23).
 set coarse_masters [list [list [[ord::get_db] findMaster HB4xp67_ASAP7_75t_SL] 3.0]]
+set middle_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_SL]
 
 # Cells of a chain of count steps, in the order of insertion: the last is next to
 # the leaf. (The third to fifth trials of runs/21 had the order reversed, so a chain
 # with an HB4xp67 drove its leaf from it, at up to 98 ps of slew.)
 proc balance_chain_masters {count} {
-  global delay_master coarse_masters
+  global delay_master middle_master coarse_masters
   if {$count <= 0} {
     return {}
   }
@@ -35,7 +37,7 @@ proc balance_chain_masters {count} {
     set rest [expr {$rest - $number * $steps}]
     set far [concat $far [lrepeat $number $master]]
   }
-  concat $far [lrepeat [expr {1 + int(round($rest))}] $delay_master]
+  concat $far [lrepeat [expr {int(round($rest))}] $middle_master] [list $delay_master]
 }
 
 proc balance_arrival {pin} {
