@@ -83,7 +83,8 @@
       "+test=overrun +pclk_ns=1.25",
       "+test=restart +pclk_ns=1.25",
       "+test=start +pclk_ns=1.25",
-      "+test=contention +pclk_ns=1.25"
+      "+test=contention +pclk_ns=1.25",
+      "+test=redisable +pclk_ns=1.25"
     ]
   },
   "spec": "doc/plan.rst",

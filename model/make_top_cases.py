@@ -43,12 +43,14 @@ OP_TEST = 0x0D
 OP_STALLS = 0x0E
 OP_STATE_WRITE = 0x0F
 OP_BUSY_SWEEP = 0x10
+OP_STATE_CHECK = 0x11
 OP_END = 0xFF
 
 FLAG_ERROR = 1 << 0
 FLAG_STROBE = 1 << 1
 FLAG_ANY_ERROR = 1 << 2
 FLAG_DROPPED = 1 << 3
+FLAG_CHAINED = 1 << 4
 
 RESET_CORE = 1 << 0
 RESET_APB = 1 << 1
@@ -116,14 +118,16 @@ class Case:
     def step(self, operation, flags=0, address=0, argument=0, data=0, mask=0):
         self.steps.append((operation, flags, address & 0xFFFF, argument & MASK32, data & MASK32, mask & MASK32))
 
-    def write(self, address, data, error=False, strobe=None, any_error=False):
-        flags = (FLAG_ERROR if error else 0) | (FLAG_ANY_ERROR if any_error else 0)
+    def write(self, address, data, error=False, strobe=None, any_error=False, chained=False):
+        flags = ((FLAG_ERROR if error else 0) | (FLAG_ANY_ERROR if any_error else 0)
+                 | (FLAG_CHAINED if chained else 0))
         if strobe is not None:
             flags |= FLAG_STROBE
         self.step(OP_WRITE, flags, address, strobe or 0, data)
 
-    def read(self, address, data=0, mask=MASK32, error=False, dropped=False):
-        flags = (FLAG_ERROR if error else 0) | (FLAG_DROPPED if dropped else 0)
+    def read(self, address, data=0, mask=MASK32, error=False, dropped=False, chained=False):
+        flags = ((FLAG_ERROR if error else 0) | (FLAG_DROPPED if dropped else 0)
+                 | (FLAG_CHAINED if chained else 0))
         self.step(OP_READ, flags, address, 0, data, mask)
 
     def poll(self, address, data, mask, tries=400):
@@ -131,6 +135,11 @@ class Case:
 
     def state_write(self, address, data):
         self.step(OP_STATE_WRITE, 0, address, 0, data)
+
+    def state_check(self, slot):
+        state = self.bank.read_state(slot)
+        for word in range(4):
+            self.step(OP_STATE_CHECK, 0, context_address(slot, word), 0, state >> (32 * word))
 
     def wait_chunk(self, chunk, offset=0):
         self.step(OP_WAIT_CHUNK, 0, 0, chunk, offset)
@@ -1067,6 +1076,50 @@ def apply_enable(case, item):
     case.bank.set_enable(item["slot"], True)
 
 
+def make_redisable():
+    """Disable, enable and disable of one slot in back-to-back writes while its pass is in flight."""
+    chunks = 2
+    case = Case("redisable", 112, chunks)
+    start_case(case)
+    slots = [slot_of(tile, index) for tile in range(model.TILES) for index in (14, 15)]
+    target = slot_of(9, 15)
+    for slot in slots:
+        config = case.config(0)
+        state = case.state(0, config, epoch_pass=0 if slot == target else None, first=1, start=0xFFF0)
+        case.write_context(slot, state, config, chunks)
+    case.set_enables(slots, True)
+    case.source(SOURCE_RATE, chunks)
+
+    # The model drops the target's pass by leaving the slot out of the whole round.
+    word = target // 32
+    bit = 1 << (target % 32)
+    case.bank.set_enable(target, False)
+    others = case.bank.read_enable_word(word)
+    case.feed_to(1)
+
+    # Round 0 reads the target's context about 120 cycles after the chunk's last beat and
+    # judges its record some 145 cycles later. The BUSY read shows that the pass was read
+    # before the first disable, and at the 800 MHz pclk of this run the third write toggles
+    # the generation back about 65 cycles after that read starts, well before the judgement.
+    # Any start from 120 to 200 cycles meets both.
+    case.wait_chunk(1, 156)
+    case.read(BUSY + 4 * word, bit, bit, chained=True)
+    case.write(ENABLE + 4 * word, others, chained=True)
+    case.write(ENABLE + 4 * word, others | bit, chained=True)
+    case.write(ENABLE + 4 * word, others)
+    case.state_check(target)
+    case.check_enables()
+
+    case.wait_chunk(chunks, 3300)
+    case.feed_to(chunks)
+    case.drain()
+    case.stalls()
+    case.check_idle(chunk=chunks)
+    case.check_states(slots)
+    case.end()
+    return case
+
+
 MAKERS = {
     "full": make_full,
     "quarter": make_quarter,
@@ -1079,6 +1132,7 @@ MAKERS = {
     "restart": make_restart,
     "start": make_start,
     "contention": make_contention,
+    "redisable": make_redisable,
 }
 
 

@@ -539,7 +539,7 @@ module tcb_top_tb;
   logic [31:0] id_value;
 
   function automatic logic is_transfer(input step_t step);
-    return step.operation inside {OP_WRITE, OP_READ, OP_POLL, OP_STATE_WRITE};
+    return step.operation inside {OP_WRITE, OP_READ, OP_POLL, OP_STATE_WRITE, OP_STATE_CHECK};
   endfunction
 
   task automatic do_write(input step_t step);
@@ -639,6 +639,33 @@ module tcb_top_tb;
       end
       apb_write(step.address, step.data, error);
       if (error) fail($sformatf("state word %04h of idle slot %0d refused", step.address, slot));
+    end
+  endtask
+
+  // State word of a slot, read once its busy bit has cleared
+  task automatic do_state_check(input step_t step);
+    int slot;
+    logic [15:0] busy_address;
+    logic [31:0] data;
+    logic error;
+    slot = (int'(step.address) - int'(ADDR_CONTEXT)) / 32;
+    busy_address = ADDR_BUSY + 16'(4 * (slot / 32));
+    apb_read(busy_address, data, error);
+    for (int k = 0; k < 100 && (error || data[slot % 32]); k++) begin
+      apb_close();
+      repeat (20) @(posedge clk);
+      apb_read(busy_address, data, error);
+    end
+    if (error || data[slot % 32]) begin
+      fail($sformatf("slot %0d still busy before the check of state word %04h", slot, step.address));
+      return;
+    end
+
+    apb_close();
+    apb_read(step.address, data, error);
+    if (error || data != step.data) begin
+      fail($sformatf("state word %04h of slot %0d reads %h (pslverr %b) once the slot is idle, expected %h",
+                     step.address, slot, data, error, step.data));
     end
   endtask
 
@@ -773,6 +800,7 @@ module tcb_top_tb;
         OP_READ:        do_read(step);
         OP_POLL:        do_poll(step);
         OP_STATE_WRITE: do_state_write(step);
+        OP_STATE_CHECK: do_state_check(step);
         OP_BUSY_SWEEP:  busy_sweep(step);
         OP_WAIT_CHUNK:  wait_chunk(step);
         OP_WAIT_CYCLES: repeat (int'(step.argument)) @(posedge clk);
@@ -806,7 +834,10 @@ module tcb_top_tb;
           break;
         end
       endcase
-      if (is_transfer(step) && !(is_transfer(steps_list[pc + 1]) && $urandom_range(0, 1) == 1)) apb_close();
+      if (is_transfer(step) && !(is_transfer(steps_list[pc + 1])
+                                 && (step.flags[FLAG_CHAINED] || $urandom_range(0, 1) == 1))) begin
+        apb_close();
+      end
     end
     apb_close();
     finish();

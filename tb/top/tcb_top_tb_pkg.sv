@@ -30,6 +30,7 @@ package tcb_top_tb_pkg;
   localparam logic [7:0] OP_STALLS       = 8'h0E;
   localparam logic [7:0] OP_STATE_WRITE  = 8'h0F;
   localparam logic [7:0] OP_BUSY_SWEEP   = 8'h10;
+  localparam logic [7:0] OP_STATE_CHECK  = 8'h11;
   localparam logic [7:0] OP_END          = 8'hFF;
 
   // Flags of OP_WRITE and OP_READ
@@ -37,6 +38,7 @@ package tcb_top_tb_pkg;
   localparam int FLAG_STROBE     = 1;  // pstrb taken from the argument
   localparam int FLAG_ANY_ERROR  = 2;  // pslverr not judged
   localparam int FLAG_DROPPED    = 3;  // expected value is the sink's dropped-result count
+  localparam int FLAG_CHAINED    = 4;  // the next transfer starts at the completing edge
 
   // Flags of OP_RESET
   localparam int RESET_CORE     = 0;
