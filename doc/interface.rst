@@ -316,10 +316,10 @@ the design plan.
      - Only the disable toggles the generation. A pass that was in flight at the
        disable keeps the slot busy, so the enable waits until its record has been judged,
        and it is dropped by the rule above whatever writes follow. A pass of the slot read
-       between the two writes is sent invalid. Passes
-       read after the enable are kept. The state word and the open row are those of the
-       last kept pass, so the slot repeats that pass's phases on a later chunk. To
-       restart a slot, use the sequence below instead.
+       between the two writes is sent invalid. Passes read after the enable are kept.
+       The state word and the open row are those of the last kept pass, so the slot
+       repeats that pass's phases on a later chunk. To restart a slot, use the sequence
+       below instead.
      - ``redisable`` (disable, enable and disable around a pass in flight)
    * - Enable write against a context read of the same slot
      - Order free. The context read sees the enable and generation bits together, either
