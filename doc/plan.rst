@@ -812,4 +812,10 @@ c7ad324    Register slice at the result    sign-off of the third routed top (run
                                            and setup at SS (-22 ps) on the same endpoints.
                                            One cycle more latency, same throughput; the
                                            top bench passes.
+06a251b    An ``ENABLE`` write that sets   a failing case: a disable, an enable and a
+           the bit of a busy slot waits    second disable of one slot while its pass was
+           in the scheduler until the      in flight toggled the one-bit generation back,
+           busy bit clears                 and the pass read before the first disable was
+                                           kept and written back. The new bench case
+                                           ``redisable`` fails without the change.
 =========  ==============================  ================================================

@@ -96,8 +96,11 @@ The power ratios fail on this layout (idle 20.0%, quarter load 43.7%, against 15
 
 `signoff/pending` lists every open item with its figure, and runs/16 records what
 each attempt of this round gave. The RTL is frozen at commit 87d69f6 (doc/plan.rst,
-"RTL freeze"), with two later changes that sign-off reports asked for: b44588e and
-c7ad324. Figures name the run and the commit of their sources.
+"RTL freeze"), with two later changes that sign-off reports asked for, b44588e and
+c7ad324, and one that a failing bench case asked for, 06a251b (an `ENABLE` write that
+sets the bit of a busy slot waits until the busy bit clears). The top's layouts up to
+runs/23 are of the RTL before 06a251b. Figures name the run and the commit of their
+sources.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
