@@ -320,7 +320,7 @@ the design plan.
        The state word and the open row are those of the last kept pass, so the slot
        repeats that pass's phases on a later chunk. To restart a slot, use the sequence
        below instead.
-     - ``redisable`` (disable, enable and disable around a pass in flight)
+     - ``redisable`` (disable, enable and disable at nine points of a pass in flight)
    * - Enable write against a context read of the same slot
      - Order free. The context read sees the enable and generation bits together, either
        both before or both after the write.

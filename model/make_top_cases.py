@@ -1076,38 +1076,77 @@ def apply_enable(case, item):
     case.bank.set_enable(item["slot"], True)
 
 
+# Round 0 of the redisable case, with passes 14 to 39 running: pass p reads its contexts
+# from cycle 89 + 68 (p - 15) after the chunk's last beat, one every fourth cycle in
+# REDISABLE_READ_ORDER, and judges its records from cycle 246 + 68 (p - 15), one every
+# second cycle in REDISABLE_RECORD_ORDER.
+REDISABLE_READ_ORDER = (3, 7, 11, 2, 6, 10, 1, 5, 9, 0, 4, 8)
+REDISABLE_RECORD_ORDER = (3, 2, 1, 0, 7, 6, 5, 4, 11, 10, 9, 8)
+
+# Tile, pass and start of the sequence, in cycles after the target's context read
+REDISABLE_TARGETS = ((9, 15, 35), (4, 18, 0), (8, 21, 14), (0, 24, 28), (1, 27, 50),
+                     (5, 30, 64), (2, 33, 78), (6, 36, 92), (10, 39, 106))
+
+
 def make_redisable():
-    """Disable, enable and disable of one slot in back-to-back writes while its pass is in flight."""
+    """Disable, enable and disable of a slot in back-to-back writes while its pass is in flight,
+    at nine points from the pass's context read to shortly before its record's judgement."""
     chunks = 2
     case = Case("redisable", 112, chunks)
     start_case(case)
     slots = [slot_of(tile, index) for tile in range(model.TILES) for index in (14, 15)]
-    target = slot_of(9, 15)
+    targets = [slot_of(tile, index) for tile, index, _ in REDISABLE_TARGETS]
+
+    # Each target runs with its neighbours of the passes before and after, which share its
+    # ENABLE group and keep every pass from 14 to 39 running.
+    for tile, index, _ in REDISABLE_TARGETS:
+        for neighbour in (index - 1, index, index + 1):
+            slot = slot_of(tile, neighbour)
+            if neighbour < model.PASSES and slot not in slots:
+                assert slot // 32 == slot_of(tile, index) // 32
+                slots.append(slot)
+    assert len({slot // 32 for slot in targets}) == len(targets)
     for slot in slots:
         config = case.config(0)
-        state = case.state(0, config, epoch_pass=0 if slot == target else None, first=1, start=0xFFF0)
+        state = case.state(0, config, epoch_pass=0 if slot in targets else None, first=1, start=0xFFF0)
         case.write_context(slot, state, config, chunks)
     case.set_enables(slots, True)
     case.source(SOURCE_RATE, chunks)
 
-    # The model drops the target's pass by leaving the slot out of the whole round.
-    word = target // 32
-    bit = 1 << (target % 32)
-    case.bank.set_enable(target, False)
-    others = case.bank.read_enable_word(word)
+    # The model drops each target's pass by leaving the slot out of the whole round.
+    for slot in targets:
+        case.bank.set_enable(slot, False)
     case.feed_to(1)
 
-    # Round 0 reads the target's context about 120 cycles after the chunk's last beat and
-    # judges its record some 145 cycles later. The BUSY read shows that the pass was read
-    # before the first disable, and at the 800 MHz pclk of this run the third write toggles
-    # the generation back about 65 cycles after that read starts, well before the judgement.
-    # Any start from 120 to 200 cycles meets both.
-    case.wait_chunk(1, 156)
-    case.read(BUSY + 4 * word, bit, bit, chained=True)
-    case.write(ENABLE + 4 * word, others, chained=True)
-    case.write(ENABLE + 4 * word, others | bit, chained=True)
-    case.write(ENABLE + 4 * word, others)
-    case.state_check(target)
+    # The BUSY read shows that the pass was read before the first disable. At the 800 MHz
+    # pclk of this run the first write completes about 36 cycles after the read starts, and
+    # each start leaves it at least 8 cycles before the judgement. A second disable that
+    # toggled the generation back would keep the record only if the third write landed
+    # before the judgement, about 65 cycles after the start, so the starts are spread over
+    # both distances: 0 to 106 cycles after the context read and 131 to 49 before the
+    # judgement. The enable is held until the busy bit clears, so each start comes after
+    # the previous third write.
+    sequences = []
+    for tile, index, offset in REDISABLE_TARGETS:
+        read = 89 + PASS_CYCLES * (index - 15) + 4 * REDISABLE_READ_ORDER.index(tile)
+        judgement = 246 + PASS_CYCLES * (index - 15) + 2 * REDISABLE_RECORD_ORDER.index(tile)
+        assert read + offset + 36 + 8 <= judgement
+        sequences.append((read + offset, judgement, slot_of(tile, index)))
+    sequences.sort()
+    for (_, judgement, _), (start, _, _) in zip(sequences, sequences[1:]):
+        assert start >= judgement + 40
+
+    for start, _, target in sequences:
+        word = target // 32
+        bit = 1 << (target % 32)
+        others = case.bank.read_enable_word(word)
+        case.wait_chunk(1, start)
+        case.read(BUSY + 4 * word, bit, bit, chained=True)
+        case.write(ENABLE + 4 * word, others, chained=True)
+        case.write(ENABLE + 4 * word, others | bit, chained=True)
+        case.write(ENABLE + 4 * word, others)
+    for target in targets:
+        case.state_check(target)
     case.check_enables()
 
     case.wait_chunk(chunks, 3300)
