@@ -24,9 +24,16 @@ the tile rebuilt with the new clock tree (aa844cb, runs/16; setup +2.6 ps, hold
 +4.5 ps), and the same verdict with the same figures on the tile rebuilt from an empty
 build folder on a new machine (7b5d636, runs/18). On that build, `signoff run
 signoff/tcb_tile.toml --release` also gives `SIGNOFF PASS tcb_tile: 28 passed`
-(runs/19).
+(runs/19). The tile rebuilt from an empty build folder on another new machine
+(runs/24, flow of e9eeb3f) gives the same verdict and figures again.
 
-The top is not signed off. Its latest layout (runs/20) keeps the detailed routes of
+The top is not signed off, and the present RTL and tree have no routed top yet. The
+scheduler's `ENABLE` change (06a251b) and the HB1xp67 delay chains (8415c20) send the
+top back to synthesis; runs/24 lays it out from an empty build folder and had reached
+the detailed route (global route with no overflow; after the stage's repairs the
+flow's setup -136.5 ps at a scan output, which sign-off does not time in `func`, and
+hold -8.1 ps at one endpoint). Its repair stage, sign-off and checks are open. The
+figures below are of the RTL before 06a251b. Its latest layout (runs/20) keeps the detailed routes of
 runs/18 (an empty build folder, flow of 7b5d636) and has been through the repair stage
 on its extracted routes again (`flow/tcb_top/eco.tcl` of b788716: port registers
 balanced against the clock's reference arrival, slew and capacitance, setup with 8 ps
@@ -124,12 +131,12 @@ sources.
 | `signoff` check | Tile | Top |
 | --- | --- | --- |
 | full run | `SIGNOFF PASS` (aa844cb, runs/16; again from an empty build folder, 7b5d636, runs/18; `--release` on that build, runs/19) | `SIGNOFF FAIL` on the layout of 3d8c78a (runs/15): 23 checks pass, DRC, LVS and mutants among them; slack, clocks, electrical and size failed, and routing and IR drop only for their stale pending rows; size passes on the same layout under the corrected limit of 55,000 |
-| coverage | 100% lines, 100% branches | 99.5% lines, 98.6% branches (c7ad324) |
+| coverage | 100% lines, 100% branches | 99.5% lines, 98.6% branches (c7ad324; the same on the RTL of 06a251b with the bench of 7cb65a4) |
 | partial run, fifth top | -- | 73d0610 (runs/16): size passes; slack, clocks (port registers at FF only) and electrical open |
 | full run, repaired top | -- | flow of 7b5d636 (runs/19): slack, clocks (port registers at SS and FF) and electrical (718 slew pins) open; the other groups in the Status section pass |
 | run without DRC and routing, second repair stage | -- | b788716 on the routes of runs/18 (runs/20): slack (setup at SS on 20 gating checks), electrical (745 slew pins) and lvs (one short) open; clocks passes; the other groups in the Status section pass |
 | run without DRC and routing, third repair stage | -- | 9469f84 on the routes of runs/18 (runs/21): slack (setup -251.0 ps at SS, hold at every corner), electrical (1,021 slew and 5 capacitance pins) clocks (port skew at TT and FF) and IR drop (VSS 2.056%) fail or are open; lvs passes; size, structure, placement, equivalence, crossings, parasitics, corners, grid, power, rtl, macros, gate-level simulation, constraints, exceptions and sdc pass |
-| mutants | 29 of 30, 16 of 20 | 26 of 30, 18 of 20 (c7ad324, runs/15); the six survivors are those of runs/11, which change no port |
+| mutants | 29 of 30, 16 of 20 | 26 of 30, 18 of 20 (c7ad324, runs/15; again on the RTL of 06a251b with the bench of 7cb65a4); the six survivors are those of runs/11, which change no port |
 
 The project's own checks (`make checks`) on the top of runs/20 (b788716): the scan
 shift simulation passes on every chain of both levels, the four-state simulation
