@@ -181,6 +181,12 @@ class Case:
     def stalls(self):
         self.step(OP_STALLS)
 
+    def last_chunk(self, chunks, after=3300):
+        self.wait_chunk(chunks, after)
+        self.feed_to(chunks)
+        self.drain()
+        self.stalls()
+
     def end(self):
         self.step(OP_END)
 
@@ -401,10 +407,7 @@ def power_run(case, slots, chunks=5):
             case.read(STATUS, 1, 3)
     case.wait_chunk(chunks - 1)
     case.figure(FIGURE_WINDOW_END)
-    case.wait_chunk(chunks, 3300)
-    case.feed_to(chunks)
-    case.drain()
-    case.stalls()
+    case.last_chunk(chunks)
     case.check_idle(chunk=chunks)
     case.check_states(slots)
 
@@ -623,10 +626,7 @@ def make_single():
         case.set_enables(phases[index], True)
     case.wait_chunk(7, 200)
     case.poll(BUSY + 4 * (100 // 32), 1 << (100 % 32), 1 << (100 % 32))
-    case.wait_chunk(9, 1500)
-    case.feed_to(9)
-    case.drain()
-    case.stalls()
+    case.last_chunk(9, 1500)
     case.check_idle(chunk=9)
     case.check_enables()
     case.check_states(sum(phases, []))
@@ -978,10 +978,7 @@ def make_restart():
     case.wait_chunk(6, 2750)
     check_fresh(case, [trial for trial in trials if trial["round"] == 4])
 
-    case.wait_chunk(chunks, 3300)
-    case.feed_to(chunks)
-    case.drain()
-    case.stalls()
+    case.last_chunk(chunks)
     case.check_states(everything)
     case.end()
     return case
@@ -1060,10 +1057,7 @@ def make_start():
             live.add(slot)
             word = slot // 32
             case.write(ENABLE + 4 * word, sum(1 << (s % 32) for s in live if s // 32 == word))
-    case.wait_chunk(chunks, 3300)
-    case.feed_to(chunks)
-    case.drain()
-    case.stalls()
+    case.last_chunk(chunks)
     case.check_enables()
     case.check_states(background + [item["slot"] for item in enables])
     case.end()
@@ -1149,10 +1143,7 @@ def make_redisable():
         case.state_check(target)
     case.check_enables()
 
-    case.wait_chunk(chunks, 3300)
-    case.feed_to(chunks)
-    case.drain()
-    case.stalls()
+    case.last_chunk(chunks)
     case.check_idle(chunk=chunks)
     case.check_states(slots)
     case.end()
