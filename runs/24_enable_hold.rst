@@ -1,5 +1,5 @@
 Both levels from an empty build folder, with the scheduler's ENABLE change
-=========================================================================
+==========================================================================
 
 The machine that held runs/23's build folder was replaced, so this run starts from an
 empty one again. The top's RTL has changed since runs/23 (06a251b: an ``ENABLE`` write
@@ -87,4 +87,63 @@ does not time in ``func``.
 Detailed route
 --------------
 
-The detailed route started at 17:40 with 14 threads.
+The detailed route ran from 17:40 to 18:27 (47 minutes, 14 threads, 15 passes;
+runs/23's took 2 h 20 min beside other runs). It went from 30,023 violations after the
+first pass and 3,933 after the second to one mark after the last (runs/23: 30,075 and
+one), with 1,511,668 um of wire and 1,044,396 vias.
+
+Two things then ran side by side: the repair stage on these routes in the working
+build (``make flow-tcb_top-finish``, from 18:47), and, in a checkout and build folder
+of their own holding copies of both levels, the finish stage of the detailed routes
+as they are, before the repair, with ``signoff`` (every group but DRC and routing)
+and the project's flat timing and power ratios on it, so that the new tree's power
+and the shift mode's flat timing are read on routes.
+
+Routed top before the repair stage
+----------------------------------
+
+The finish stage of the routes as they are (18:28 to 18:39) and ``signoff run
+signoff/tcb_top.toml -j 6 --only`` every group but DRC and routing (18:39 to 19:05)
+give 17 groups passing (lvs, power, gate-level simulation, equivalence, crossings,
+constraints, exceptions, sdc, macros, grid and the rest) and four open:
+
+- slack: setup -42.2 ps at SS, 34 of 36,660 endpoints, all clock-gating checks of the
+  accumulator's flag gates as in runs/20 (worst ``u_accumulator.carry_slot[5]`` to
+  ``g_flags[14].u_flag_gate.u_icg/ENA``); hold -38.9 ps at FF on 67 endpoints and
+  -1.3 ps at TT, worst ``m_axis_tready`` to ``u_result_stream.skid_valid``;
+- electrical: 924 slew pins at SS (worst 1.321 ns at ``_64594_/C1``, on the record
+  bus as before) and 2 capacitance pins;
+- clocks: port skew 48.9, 62.3 and 70.0 ps at SS, TT and FF against 44.4 ps, the
+  ingest registers latest (``u_ingest.beat_count[5]``);
+- ir: VSS 2.172% at ``clk_feed_82`` (at most 2%).
+
+These are the figures that the repair stage starts from. The project's checks on the
+same routes (``scripts/flat_timing.py``, both modes, and ``scripts/power_ratio.py``):
+
+==============================  ==========  ==========  ==========  ==========
+Flat timing                     func SS     func FF     shift SS    shift FF
+==============================  ==========  ==========  ==========  ==========
+setup WNS                       -42.2 ps    +188.8 ps   +828.6 ps   +1,300.1 ps
+hold WNS                        +3.9 ps     -36.0 ps    +3.9 ps     -36.0 ps
+tile insertion (at most 595)    716.4 ps    532.4 ps    --          --
+block skew (at most 100)        165.7 ps    191.3 ps    --          --
+port spread (at most 25)        14.4 ps     33.4 ps     --          --
+==============================  ==========  ==========  ==========  ==========
+
+The shift mode's worst hold is the functional mode's (-36.0 ps at FF, TNS -1,392 in
+both), so no scan link across the tile boundary is worse than the functional paths
+before the repair. The insertion delay and the skew are worse than runs/20's (678.5 ps
+and 138.2 / 166.5 ps): the tile column comes later on these routes.
+
+=========  ===========================  ===========================
+Power      runs/20 (old tree)           this run, before the repair
+=========  ===========================  ===========================
+full       168.15 mW                    159.30 mW
+quarter    73.53 mW, 43.7%              64.67 mW, 40.6% (at most 40)
+idle       33.57 mW, 20.0%              24.73 mW, 15.5% (at most 15)
+clock      30.3 mW idle, 71.1 mW full   21.39 mW idle, 62.17 mW full
+=========  ===========================  ===========================
+
+Standard cells of the block (top and twelve tiles), from the bench's activity at TT.
+The cheaper tree takes 8.8 mW off the idle run; both ratios still miss, by about
+0.8 mW at idle and 1.0 mW at quarter load.
