@@ -102,6 +102,11 @@ and the shift mode's flat timing are read on routes.
 Routed top before the repair stage
 ----------------------------------
 
+.. image:: 24_top_routed.png
+
+The picture is of the finished database of the routes as they are
+(``flow/common/save_image.tcl``).
+
 The finish stage of the routes as they are (18:28 to 18:39) and ``signoff run
 signoff/tcb_top.toml -j 6 --only`` every group but DRC and routing (18:39 to 19:05)
 give 17 groups passing (lvs, power, gate-level simulation, equivalence, crossings,
@@ -147,3 +152,37 @@ clock      30.3 mW idle, 71.1 mW full   21.39 mW idle, 62.17 mW full
 Standard cells of the block (top and twelve tiles), from the bench's activity at TT.
 The cheaper tree takes 8.8 mW off the idle run; both ratios still miss, by about
 0.8 mW at idle and 1.0 mW at quarter load.
+
+Repair stage
+------------
+
+``make flow-tcb_top-finish`` started the repair stage on the working build at 18:47,
+with 9c3da27's incremental global route of the touched nets. Its steps, from
+``5_5_eco.log``:
+
+===================================  =================================================
+Step                                 Result
+===================================  =================================================
+port-register balance                70.0 ps from the reference and 33.4 ps from their
+                                     mean (worst corner), 22 removable tree delay
+                                     buffers; no move shrinks the distance, nothing
+                                     added or taken out
+``repair_design`` (placement         1,016 slew and 15 capacitance violations; 808
+estimates for new nets)              buffers in 1,011 nets, 220 cells resized
+``repair_timing -setup``             56 endpoints, 54 cells resized, 10 buffers; the
+                                     worst left are scan outputs (-280.6 ps in the
+                                     flow's view, which times ``scan_en`` free)
+``repair_timing -hold``              396 endpoints, 128 buffers; ``RSZ-0064``, worst
+                                     left -20.1 ps at ``u_result_stream.skid_valid``
+incremental global route             2,797 touched nets, 1,516 cells set aside to mark
+                                     them, every net guided, no overflow
+detailed route (14 threads)          47,433 violations after the first pass, 33,641
+                                     after the second and 29,310 after the third
+                                     (the first route of this run: 30,023, 3,933 and
+                                     2,758)
+===================================  =================================================
+
+The repair stage's detailed route converges far more slowly than the first route of
+the same block, with about the same number of guides (1,070,740 against 1,101,186).
+Where its violations lie has not been read yet. It was still running when this
+record was written.

@@ -9,7 +9,7 @@ channel slots of Galileo E1 and GPS L1C: each tile serves 40 slots in a 3,519-cy
 chunk period, one 68-cycle pass a slot, with eight taps of BOC(1,1) and BOC(6,1)
 replicas on the pilot code and a prompt pair on the data code.
 
-![Routed top (runs/20): tiles in three rows of four, memory columns west and east](runs/20_top_routed.png)
+![Routed top (runs/24, before its repair stage): tiles in three rows of four, memory columns west and east](runs/24_top_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and [doc/integration.rst](doc/integration.rst)
@@ -27,13 +27,28 @@ signoff/tcb_tile.toml --release` also gives `SIGNOFF PASS tcb_tile: 28 passed`
 (runs/19). The tile rebuilt from an empty build folder on another new machine
 (runs/24, flow of e9eeb3f) gives the same verdict and figures again.
 
-The top is not signed off, and the present RTL and tree have no routed top yet. The
-scheduler's `ENABLE` change (06a251b) and the HB1xp67 delay chains (8415c20) send the
-top back to synthesis; runs/24 lays it out from an empty build folder and had reached
-the detailed route (global route with no overflow; after the stage's repairs the
-flow's setup -136.5 ps at a scan output, which sign-off does not time in `func`, and
-hold -8.1 ps at one endpoint). Its repair stage, sign-off and checks are open. The
-figures below are of the RTL before 06a251b. Its latest layout (runs/20) keeps the detailed routes of
+The top is not signed off. The scheduler's `ENABLE` change (06a251b) and the HB1xp67
+delay chains (8415c20) sent the top back to synthesis, and runs/24 lays it out from an
+empty build folder (flow of e9eeb3f). Its detailed route ended with one router mark,
+and `signoff` without DRC and routing on those routes, before the repair stage, passes
+17 groups (lvs, power, gate-level simulation, equivalence, crossings and constraints
+among them) and is open on four:
+
+- slack: setup -42.2 ps at SS on 34 clock-gating checks of the accumulator's flag
+  gates, hold -38.9 ps at FF (67 endpoints, worst `m_axis_tready` to
+  `u_result_stream.skid_valid`);
+- electrical: 924 slew pins and 2 capacitance pins at SS, on the record bus;
+- clocks: port skew 48.9, 62.3 and 70.0 ps at SS, TT and FF against 44.4 ps;
+- ir: VSS 2.172% against 2%.
+
+On the same routes the power ratios read 15.5% idle and 40.6% at quarter load
+(runs/20: 20.0% and 43.7%; limits 15% and 40%), and the flat timing, now run in both
+modes, reads the same worst hold in the shift mode as in the functional mode
+(-36.0 ps at FF), insertion 716.4 ps and block skew 165.7 / 191.3 ps. The repair stage
+on these routes was still in its detailed route when this was written; its sign-off
+is open.
+
+The rest of this section is of the RTL before 06a251b. Its latest layout (runs/20) keeps the detailed routes of
 runs/18 (an empty build folder, flow of 7b5d636) and has been through the repair stage
 on its extracted routes again (`flow/tcb_top/eco.tcl` of b788716: port registers
 balanced against the clock's reference arrival, slew and capacitance, setup with 8 ps
@@ -116,6 +131,7 @@ sources.
 | Core clock, top, fifth run | 888.9 ps at SS | extracted, partial sign-off: setup -279.1 ps at SS (21 endpoints), -81.3 ps at TT; hold -23.7 ps at FF (157 endpoints), -10.6 ps at TT | `signoff --only slack,clocks,electrical,size`, runs/16 (73d0610) |
 | Core clock, top, after the repair stage | 888.9 ps at SS | extracted, full sign-off: setup -420.8 ps at SS (8 endpoints), -193.5 ps at TT, -50.3 ps at FF; hold -4.4 ps at SS (2 endpoints), -6.6 ps at FF (29 endpoints) | `signoff`, runs/19 (flow of 7b5d636) |
 | Core clock, top, second repair stage | 888.9 ps at SS | extracted, sign-off without DRC and routing: setup -52.3 ps at SS (20 clock-gating endpoints), passes at TT and FF; hold passes at SS, TT and FF with the tiles as Liberty views, and reads -1.4 ps at FF across the tile boundary in the flat timing (`scripts/flat_timing.py`) | `signoff --only ...`, runs/20 (routes of runs/18, repair stage and constraints of b788716) |
+| Core clock, top, present RTL, before the repair stage | 888.9 ps at SS | extracted, sign-off without DRC and routing: setup -42.2 ps at SS (34 clock-gating endpoints); hold -38.9 ps at FF (67 endpoints), -1.3 ps at TT; flat timing hold -36.0 ps at FF in both modes | `signoff --only ...` and `scripts/flat_timing.py`, runs/24 (e9eeb3f) |
 | Core clock, top, third repair stage | 888.9 ps at SS | extracted, sign-off without DRC and routing: setup -251.0 ps at SS (519 endpoints), -95.1 ps at TT, -9.6 ps at FF; hold -101.9 / -115.7 / -122.8 ps at SS / TT / FF | `signoff --only ...`, runs/21 (routes of runs/18, repair stage of 9469f84) |
 | Pass length (`slot_cycles`) | at most 68 | 68 | top bench, run `saturated` (c7ad324) |
 | Input stalls at 81.84 Msps | 0 | 0 | top bench, run `full` (c7ad324) |
@@ -125,8 +141,8 @@ sources.
 | Plain channels between tiles | at most 12 um | 10 um between columns; the two row channels (25.9 and 23.8 um) hold the clock spine and 12,452 and 436 top cells (22% and 1% of their area) | `flow/tcb_top/macros.tcl`; placement of runs/16 (73d0610) |
 | Static IR drop | 1% tile, 2% top | tile 0.38%; top 1.93% (VSS) and 1.71% (VDD), fed under the 50 um bumps (passes, runs/19 and runs/20; runs/16's layout read 2.04% on VSS before the repair stage) | `signoff`, runs/07, runs/20 (b788716), runs/19 (flow of 7b5d636), runs/17 |
 | Top cells | 55,000 | 54,446 at sign-off, buffers and ties aside (passes) | `signoff --only size` on runs/15's layout (3d8c78a) |
-| Insertion delay, skew | 595 ps, 100 ps | extracted, flat, top of runs/20: tile registers up to 678.5 ps at SS, block skew 138.2 ps (SS) and 166.5 ps (FF), port registers 13.8 ps (SS) and 26.4 ps (FF, at most 25) from their own mean; runs/19: 678.3 ps, 137.5 and 166.2 ps, 14.6 and 15.3 ps | `scripts/flat_timing.py`, runs/20 (b788716); runs/19 (flow of 7b5d636) |
-| Idle and quarter-load power | 15% and 40% of full | block (top and 12 tiles) on the top of runs/20: 20.0% and 43.7% (168.15, 73.53 and 33.57 mW of standard cells; fails, the top's clock tree takes most of the idle power); runs/15: 11.4% and 37.2% | `scripts/power_ratio.py`, runs/20 (b788716); runs/15 (3d8c78a) |
+| Insertion delay, skew | 595 ps, 100 ps | extracted, flat, top of runs/24 before its repair stage: tile registers up to 716.4 ps at SS, block skew 165.7 ps (SS) and 191.3 ps (FF), port registers 14.4 and 33.4 ps from their mean; top of runs/20: tile registers up to 678.5 ps at SS, block skew 138.2 ps (SS) and 166.5 ps (FF), port registers 13.8 ps (SS) and 26.4 ps (FF, at most 25) from their own mean; runs/19: 678.3 ps, 137.5 and 166.2 ps, 14.6 and 15.3 ps | `scripts/flat_timing.py`, runs/24 (e9eeb3f), runs/20 (b788716); runs/19 (flow of 7b5d636) |
+| Idle and quarter-load power | 15% and 40% of full | block (top and 12 tiles) on the top of runs/24 before its repair stage: 15.5% and 40.6% (159.30, 64.67 and 24.73 mW of standard cells; fails by about 1 mW); on the top of runs/20: 20.0% and 43.7% (168.15, 73.53 and 33.57 mW of standard cells; fails, the top's clock tree takes most of the idle power); runs/15: 11.4% and 37.2% | `scripts/power_ratio.py`, runs/24 (e9eeb3f), runs/20 (b788716); runs/15 (3d8c78a) |
 
 | `signoff` check | Tile | Top |
 | --- | --- | --- |
@@ -136,6 +152,7 @@ sources.
 | full run, repaired top | -- | flow of 7b5d636 (runs/19): slack, clocks (port registers at SS and FF) and electrical (718 slew pins) open; the other groups in the Status section pass |
 | run without DRC and routing, second repair stage | -- | b788716 on the routes of runs/18 (runs/20): slack (setup at SS on 20 gating checks), electrical (745 slew pins) and lvs (one short) open; clocks passes; the other groups in the Status section pass |
 | run without DRC and routing, third repair stage | -- | 9469f84 on the routes of runs/18 (runs/21): slack (setup -251.0 ps at SS, hold at every corner), electrical (1,021 slew and 5 capacitance pins) clocks (port skew at TT and FF) and IR drop (VSS 2.056%) fail or are open; lvs passes; size, structure, placement, equivalence, crossings, parasitics, corners, grid, power, rtl, macros, gate-level simulation, constraints, exceptions and sdc pass |
+| run without DRC and routing, present RTL, before the repair stage | -- | e9eeb3f (runs/24): slack, electrical (924 slew, 2 capacitance pins), clocks (port skew at every corner) and IR drop (VSS 2.172%) open; lvs, size, structure, placement, equivalence, crossings, parasitics, corners, grid, power, rtl, macros, gate-level simulation, constraints, exceptions and sdc pass |
 | mutants | 29 of 30, 16 of 20 | 26 of 30, 18 of 20 (c7ad324, runs/15; again on the RTL of 06a251b with the bench of 7cb65a4); the six survivors are those of runs/11, which change no port |
 
 The project's own checks (`make checks`) on the top of runs/20 (b788716): the scan
