@@ -189,9 +189,9 @@ Its report after the second pass (``5_5_eco_drc.rpt-2.rpt``) holds 26,993 violat
 and 1,684 end-of-line spacings. Of them 24,122 (89%) lie in x = 450 to 550 um and
 y = 50 to 250 um, the channel east of the tile array through which the record bus
 detours to the accumulator (counted in 50 um squares by the corner of each marker's
-box). That is where ``repair_design`` put its buffers on the record bus's slew misses,
-and the incremental global route routed the 2,797 touched nets without the usage of
-the other nets (the stage's comments give why), so their guides take no account of
-the crowding there. The route was still running when this record was written; a
+box). The record bus, whose slew misses ``repair_design`` was repairing, runs there;
+where its 808 buffers stand has not been read. The incremental global route routes
+the 2,797 touched nets without the usage of the other nets (the stage's comments give
+why), so their guides take no account of the crowding in that channel. The route was still running when this record was written; a
 repair that keeps the new buffers and their guides out of that channel, or the
 record path's floorplan, is the next fix.
