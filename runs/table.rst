@@ -65,6 +65,11 @@ eco guides (22)    global route        --        --        --            0      
 clean tree (23)    clock tree          -281.2    -1,077    --            --        --   8d73c96, worst at scan_out; 3,620 hold buffers
 clean tree (23)    global route        -171.3    -995      +3.2          0         --   1,308 rebalance cells; 13,138 hold buffers
 clean tree (23)    detailed route      --        --        --            0         1    15 passes, 2 h 20 min, 14 threads
+enable hold (24)   clock tree          -273.3    -1,000    --            --        --   e9eeb3f, HB1xp67 chains; 4,418 hold buffers
+enable hold (24)   global route        -136.5    -490      -8.1          0         --   964 rebalance cells; 13,866 hold buffers
+enable hold (24)   detailed route      --        --        --            0         1    15 passes, 47 min, 14 threads
+enable hold (24)   GDS, s/o w/o DRC    -42.2     -428      -38.9         0         1    before the repair stage; hold at FF
+enable hold (24)   repair stage        --        --        --            0         --   29,310 router marks after 3 passes
 =================  ==================  ========  ========  ============  ========  ===  =========================
 
 Setup figures are at SS with the 5% derates and 30 ps of uncertainty. Before the
