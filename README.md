@@ -51,8 +51,9 @@ in the channel east of the tile array that the record bus crosses, where the tou
 nets' incremental global routes take no account of the other nets (runs/24). Its
 sign-off is open.
 
-The rest of this section is of the RTL before 06a251b. Its latest layout (runs/20) keeps the detailed routes of
-runs/18 (an empty build folder, flow of 7b5d636) and has been through the repair stage
+The rest of this section is of the RTL before 06a251b. Its latest layout (runs/20)
+keeps the detailed routes of runs/18 (an empty build folder, flow of 7b5d636) and has
+been through the repair stage
 on its extracted routes again (`flow/tcb_top/eco.tcl` of b788716: port registers
 balanced against the clock's reference arrival, slew and capacitance, setup with 8 ps
 and hold with 10 ps of margin, and a new detailed route, which ended with two marks).
@@ -62,8 +63,8 @@ groups but design, bench, coverage and mutants, which read only the RTL and the 
 and passed on them in runs/19, and DRC and routing: DRC alone ran for over 2.5 hours
 on runs/19's layout without ending) passes size, structure, placement, equivalence, crossings, grid, macros,
 parasitics, corners, rtl, gate-level simulation, constraints, exceptions, sdc, power
-and clocks (the port registers lie within the window at SS, TT and FF; the
-`tcb_top:clocks` row now in `signoff/pending` is that of runs/21), and is open on:
+and clocks (the port registers lie within the window at SS, TT and FF;
+`signoff/pending` now holds runs/24's figures), and is open on:
 
 - slack: setup -52.3 ps at SS on 20 clock-gating checks of the accumulator's flag
   gates (TT and FF pass; hold passes at every corner with each tile as its Liberty
@@ -72,8 +73,9 @@ and clocks (the port registers lie within the window at SS, TT and FF; the
   boundary). The record bus, -420.8 ps in runs/19, passes;
 - electrical: 745 slew pins at SS on the record bus, no capacitance pin;
 - lvs: one short on M5 between two record nets at the edge of `u_tile_9`, one of the
-  detailed route's two last marks (lvs passes on runs/21, and `signoff/pending`, which
-  follows the latest sign-off, has no lvs row).
+  detailed route's two last marks (lvs passes on runs/21 and on runs/24 before its
+  repair stage, and `signoff/pending`, which follows the latest sign-off, has no lvs
+  row).
 
 Two changes have landed since runs/20:
 
@@ -93,8 +95,8 @@ Two changes have landed since runs/20:
   (runs/21). Since 9c3da27 the stage keeps the first global route of every net that
   it leaves alone and routes only the touched nets again, incrementally (2,849 nets,
   no overflow, in a trial on runs/18's routes that stopped before the detailed route;
-  runs/22). runs/20 stays the better layout, and its figures below stand as the
-  top's best;
+  runs/22). runs/20 stays the better layout of that RTL, and its figures below stand
+  as its best;
 - the top's clock tree (27fdc2b, 8d73c96): delay chains mostly of HB4xp67 cells, and
   region trees and feeders of BUFx8 in place of BUFx24, for the power ratios. At the
   tree stage of runs/18's placement the clock cells above the gates fall from 22.0 to
@@ -103,8 +105,9 @@ Two changes have landed since runs/20:
   (runs/23, the same placement) the global route ends with no overflow, and after
   its rebalance, which adds 1,308 delay cells where runs/18's added 277, the clock
   cells above the gates read 13.64 mW against runs/18's 22.45 mW (SS, placement
-  estimates). Its detailed route ended with one router mark (runs/23); the repair
-  stage, sign-off and the power reports on it are open.
+  estimates). Its detailed route ended with one router mark (runs/23); that build
+  was lost with its machine, and the tree's routed power reports are those of runs/24
+  above, with the HB1xp67 chains.
 
 The record bus runs from the east tile column's `res_out` to the accumulator's
 selects, and its routes go round the crowded channel east of the array. The repair
