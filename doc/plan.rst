@@ -628,8 +628,9 @@ about 2 mW less, with the leaves up to 19 ps later (median 7 ps).
 On the routes of runs/24 (the present RTL and tree, before the repair stage) the
 clock trees of both levels take 21.4 mW in the idle run against runs/20's 30.3 mW,
 and the ratios read 15.5% idle and 40.6% at quarter load, about 0.8 and 1.0 mW over
-their limits. The tile column comes at 714.8 ps on the global routes there (runs/23:
-703.4 ps), so the chains' power is bought with insertion delay.
+their limits. The tile column comes at 714.8 ps on the global routes there, against
+703.4 ps in runs/23 with the earlier placement and chains; how much of that the
+HB1xp67 cells cause has not been measured apart from the placement's change.
 
 Structure
 ^^^^^^^^^
