@@ -189,9 +189,17 @@ Its report after the second pass (``5_5_eco_drc.rpt-2.rpt``) holds 26,993 violat
 and 1,684 end-of-line spacings. Of them 24,122 (89%) lie in x = 450 to 550 um and
 y = 50 to 250 um, the channel east of the tile array through which the record bus
 detours to the accumulator (counted in 50 um squares by the corner of each marker's
-box). The record bus, whose slew misses ``repair_design`` was repairing, runs there;
-where its 808 buffers stand has not been read. The incremental global route routes
-the 2,797 touched nets without the usage of the other nets (the stage's comments give
-why), so their guides take no account of the crowding in that channel. The route was still running when this record was written; a
+box). The record bus, whose slew misses ``repair_design`` was repairing, runs there.
+
+To see where the new cells stand, the stage's steps up to its detailed route were run
+again in a scratch folder outside the build (a copy of ``eco.tcl`` that stops before
+``detailed_route`` and lists the cells that ``5_3_fillcell.odb`` lacks and the touched
+nets' guides; two threads; the same 808 design, 10 setup and 128 hold buffers as the
+stage's log). Of the 1,247 new cells, 440 stand in the same channel (x = 450 to 550 um,
+y = 50 to 250 um) and more just east of it, and most are large: 434 BUFx12f and 264
+BUFx16f (RVT), with 429 BUFx2. Of the touched nets' 28,762 guide boxes, 10,494 (36%)
+have their centres in that channel. The incremental global route routes the 2,797
+touched nets without the usage of the other nets (the stage's comments give why), so
+those guides take no account of the crowding there. The route was still running when this record was written; a
 repair that keeps the new buffers and their guides out of that channel, or the
 record path's floorplan, is the next fix.
