@@ -200,6 +200,6 @@ y = 50 to 250 um) and more just east of it, and most are large: 434 BUFx12f and 
 BUFx16f (RVT), with 429 BUFx2. Of the touched nets' 28,762 guide boxes, 10,494 (36%)
 have their centres in that channel. The incremental global route routes the 2,797
 touched nets without the usage of the other nets (the stage's comments give why), so
-those guides take no account of the crowding there. The route was still running when this record was written; a
+those guides take no account of the crowding there. The route was stopped at 20:24, in its fourth pass, since it was not converging; a
 repair that keeps the new buffers and their guides out of that channel, or the
 record path's floorplan, is the next fix.

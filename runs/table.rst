@@ -69,7 +69,7 @@ enable hold (24)   clock tree          -273.3    -1,000    --            --     
 enable hold (24)   global route        -136.5    -490      -8.1          0         --   964 rebalance cells; 13,866 hold buffers
 enable hold (24)   detailed route      --        --        --            0         1    15 passes, 47 min, 14 threads
 enable hold (24)   GDS, s/o w/o DRC    -42.2     -428      -38.9         0         1    before the repair stage; hold at FF
-enable hold (24)   repair stage        --        --        --            0         --   29,310 router marks after 3 passes
+enable hold (24)   repair stage        --        --        --            0         --   stopped: 29,310 marks after 3 passes
 =================  ==================  ========  ========  ============  ========  ===  =========================
 
 Setup figures are at SS with the 5% derates and 30 ps of uncertainty. Before the

@@ -45,11 +45,12 @@ On the same routes the power ratios read 15.5% idle and 40.6% at quarter load
 (runs/20: 20.0% and 43.7%; limits 15% and 40%), and the flat timing, now run in both
 modes, reads the same worst hold in the shift mode as in the functional mode
 (-36.0 ps at FF), insertion 716.4 ps and block skew 165.7 / 191.3 ps. The repair stage
-on these routes (808 design and 128 hold buffers) was still in its detailed route when
-this was written, converging slowly: 29,310 violations after three passes, 89% of them
-in the channel east of the tile array that the record bus crosses, where the touched
-nets' incremental global routes take no account of the other nets (runs/24). Its
-sign-off is open.
+on these routes (808 design and 128 hold buffers, most of the design buffers BUFx12f
+and BUFx16f) did not converge in its detailed route and was stopped: 29,310
+violations after three passes, 89% of them in the channel east of the tile array that
+the record bus crosses, where 440 of its 1,247 new cells stand and the touched nets'
+incremental global routes take no account of the other nets (runs/24). The repaired
+layout and its sign-off are open.
 
 The rest of this section is of the RTL before 06a251b. Its latest layout (runs/20)
 keeps the detailed routes of runs/18 (an empty build folder, flow of 7b5d636) and has
