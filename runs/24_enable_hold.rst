@@ -203,3 +203,33 @@ touched nets without the usage of the other nets (the stage's comments give why)
 those guides take no account of the crowding there. The route was stopped at 20:24, in its fourth pass, since it was not converging; a
 repair that keeps the new buffers and their guides out of that channel, or the
 record path's floorplan, is the next fix.
+
+Trials on the repair's placement
+--------------------------------
+
+Two more scratch runs of the stage's steps (outside the build, seven threads each)
+stopped after the legalization and ran ``global_route`` in a session that still held
+the first detailed route's wires, with every guide cleared:
+
+===============================  ======================  ======================
+Trial                            repair as in the stage  largest buffers barred
+===============================  ======================  ======================
+change                           --                      ``set_dont_use`` on
+                                                         BUFx12f, BUFx16f and
+                                                         BUFx24 before
+                                                         ``repair_design``
+design buffers                   808 in 1,011 nets       810 in 1,011 nets
+largest kinds                    434 BUFx12f, 264        384 BUFx12, 293 BUFx10
+                                 BUFx16f
+new cells in the east channel    440 of 1,247            436 of 1,249
+nets routed globally             1,252 (154,350 um)      1,254 (153,938 um)
+overflow                         0                       0
+===============================  ======================  ======================
+
+With wires in place the router routes only the nets that have none (the new ones)
+and takes the other nets' wires as obstacles (14.9 million resources against the
+17.4 million of the empty block), and it finds room for them after 24 extra
+iterations, in under five minutes. Barring the largest buffers only changes their
+kind, not where they stand. The guides that the stage gives its touched nets come
+from a route that sees none of the other nets, so a route that sees the others'
+wires, taken before those wires are cleared, is the change to try.
