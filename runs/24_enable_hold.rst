@@ -239,6 +239,6 @@ legalization it cleared the wires of the 1,550 touched nets that had any, ran
 ``global_route`` with the other 100,020 nets' wires still in place, checked that every
 net had a guide (the untouched nets keep the first route's), then cleared every wire
 and started the detailed route. The global route of the 2,802 nets took 32 min 39 s
-and ended with 13 overflows (2 on M4, 1 on M5, 4 on M6, 6 on M7) and 222,313 um; the first trial's
-1,252 new nets alone had routed without overflow. Its detailed route started at
-21:30.
+and ended with 13 overflows (2 on M4, 1 on M5, 4 on M6, 6 on M7) and 222,313 um; the
+first trial's 1,252 new nets alone had routed without overflow. Its detailed route
+started at 21:30.
