@@ -242,3 +242,14 @@ and started the detailed route. The global route of the 2,802 nets took 32 min 3
 and ended with 13 overflows (2 on M4, 1 on M5, 4 on M6, 6 on M7) and 222,313 um; the
 first trial's 1,252 new nets alone had routed without overflow. Its detailed route
 started at 21:30.
+
+=======================  ==================  ==================  ==================
+Violations after pass    first route         repair stage        third trial
+=======================  ==================  ==================  ==================
+1                        30,023              47,433              31,311
+2                        3,933               33,641              --
+3                        2,758               29,310              --
+=======================  ==================  ==================  ==================
+
+With guides that see the other nets, the repaired block's first pass comes out as
+the first route's did. Later passes of the trial are not in this record.
