@@ -247,9 +247,10 @@ started at 21:30.
 Violations after pass    first route         repair stage        third trial
 =======================  ==================  ==================  ==================
 1                        30,023              47,433              31,311
-2                        3,933               33,641              --
+2                        3,933               33,641              3,920
 3                        2,758               29,310              --
 =======================  ==================  ==================  ==================
 
-With guides that see the other nets, the repaired block's first pass comes out as
-the first route's did. Later passes of the trial are not in this record.
+With guides that see the other nets, the repaired block's first two passes come out
+as the first route's did. Later passes of the trial are not in this record; it was
+still running when the session's time ran out.
