@@ -344,6 +344,44 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# Guides: the touched nets are routed globally against the wires of every other
+# net, which are still in place, and the untouched nets keep the guides of the first
+# global route. With wires present the global router routes only the nets that have
+# none and takes the others' wires as obstacles. A full global route after the
+# repair (runs/21) gave every net a new guide, 477 overflows where the first route
+# had none, and setup, hold and port skew far from what the repair had timed. The
+# incremental route (runs/24's stage) routed the touched nets without the usage of
+# the others: 36% of their guide boxes lay in the channel east of the array, and the
+# detailed route's first three passes ended with 47,433, 33,641 and 29,310
+# violations before it was stopped. Routed against the others' wires (a scratch
+# trial on the same repair, runs/24), the 2,802 touched nets ended global route with
+# 13 overflows, and the detailed route's first two passes with 31,311 and 3,920,
+# as the first route's 30,023 and 3,933.
+set cleared 0
+dict for {name net} $touched {
+  $net clearGuides
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "ECO: [dict size $touched] nets to route again, $cleared of them had wires"
+global_route -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/5_5_eco_congestion.rpt
+# Every net with two pins or more has a guide.
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided] > 0} {
+  error "ECO: [llength $unguided] nets without a guide after the global route of the touched nets: [lrange $unguided 0 9]"
+}
+puts "ECO: every net guided"
 # The router works from the guides of every net, with every signal wire taken off.
 # Routing only the touched nets, with the other wires kept, stopped twice with
 # DRT-1231 (a pin without an access point, u_accumulator.g_flags[6].group_pending[30]
@@ -358,80 +396,6 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: wires of $cleared nets cleared"
-puts "ECO: [dict size $touched] nets to route again"
-# Guides: every untouched net keeps the guide of the first global route, and only
-# the touched nets are routed again, by the incremental global route. A full global
-# route after the repair (runs/21) gave every net a new guide, 477 overflows where the
-# first route had none, and setup, hold and port skew far from what the repair had
-# timed. The incremental route reroutes a dirty net only where its pins stand
-# elsewhere than when the route was opened (the pin positions that it saved), so one
-# placed cell of each touched net, a changed one where there is one, stands 20 um
-# aside while the route is opened and goes back after, which marks its nets. With
-# the new nets still unguided the route opens without the others' guides, so the
-# touched nets are routed without the usage of the others. In trials on runs/18's
-# routes (runs/22): opened ahead of the repair, as in runs/20, the route stopped the
-# setup repair with GRT-0703 once new nets were estimated from their placement;
-# opened after it with cells in place, it rerouted nothing; opened with the others'
-# guides loaded (placeholder guides on the new nets), it stopped in its 3D maze
-# (GRT-0183, heap underflow), once on an untouched neighbour and once on a record net.
-set aside {}
-set unmarked {}
-dict for {name net} $touched {
-  set chosen ""
-  set marked 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$inst getPlacementStatus] ne "PLACED"} {
-      continue
-    }
-    if {[dict exists $aside [$inst getName]]} {
-      set marked 1
-      break
-    }
-    if {$chosen eq "" || [dict exists $changed_cells [$inst getName]]} {
-      set chosen $inst
-    }
-  }
-  if {$marked} {
-    continue
-  }
-  if {$chosen eq ""} {
-    dict set unmarked $name 1
-    continue
-  }
-  lassign [$chosen getLocation] x y
-  dict set aside [$chosen getName] [list $chosen $x $y]
-}
-if {[dict size $unmarked] > 0} {
-  puts "ECO: [dict size $unmarked] touched nets without a placed cell keep their guides: [lrange [dict keys $unmarked] 0 9]"
-}
-set die_x [[$block getDieArea] xMax]
-set step [expr {20 * [$block getDbUnitsPerMicron]}]
-dict for {name entry} $aside {
-  lassign $entry inst x y
-  $inst setLocation [expr {$x + $step < $die_x / 2 ? $x + $step : $x - $step}] $y
-}
-global_route -start_incremental
-dict for {name entry} $aside {
-  lassign $entry inst x y
-  $inst setLocation $x $y
-}
-global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/5_5_eco_congestion.rpt
-# Every net with two pins or more has a guide.
-set unguided {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  if {[llength [$net getGuides]] == 0} {
-    lappend unguided [$net getName]
-  }
-}
-if {[llength $unguided] > 0} {
-  error "ECO: [llength $unguided] nets without a guide after the incremental global route: [lrange $unguided 0 9]"
-}
-puts "ECO: [dict size $aside] cells set aside to mark the touched nets; every net guided"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
