@@ -705,14 +705,22 @@ sign-off allows 5% of the period (44.4 ps). It adds delay buffers at early leave
 may take out a tree delay buffer that has only port registers behind it (runs/20).
 Balancing the port registers to their own mean had put the ingest registers 49.5 ps
 after the reference (runs/19). Slew, capacitance, setup and hold are then repaired on
-the same parasitics, with the new nets estimated from their placement. Only the nets
-that the repair touched get new global routes, by the incremental router, and every
-other net keeps its first guide (runs/22; a global route of the whole block there
-gave every net a new guide, runs/21); the block is then routed again in detail.
+the same parasitics, with the new nets estimated from their placement, and an
+endpoint still short of hold takes a delay cell at its data pin where its setup
+slack allows. Only the nets that the repair touched get new global routes, routed
+against the wires of every other net while those are still in place, and every other
+net keeps its first guide (a global route of the whole block gave every net a new
+guide, runs/21; the incremental router, which saw none of the other nets, put the
+touched nets' guides into the crowded channel east of the array, and the detailed
+route did not converge, runs/24); the block is then routed again in detail.
 
 A gate copy at its largest drives 24 registers (about 14 fF of pins) and up to about
 25 fF of wire within 30 um. An ICGx8DC gives about 46 ps of clock slew at TT on that
-load, within the limit of 60 ps, where an ICGx5 gives about 75 ps.
+load, within the limit of 60 ps, where an ICGx5 gives about 75 ps. The accumulator's flag
+gates are SLVT cells: their enables come from the carry registers through the group
+decode, the gate's clock comes about 130 ps before the carry register's, and the RVT
+ICGx8DC asks 98.5 ps of setup at SS on its enable where the SLVT one asks 58 to 73 ps
+(runs/20 and runs/24 missed these checks by 52.3 and 42.2 ps).
 
 Scan shift at 200 MHz uses the same tree, with the clock gates open on ``scan_en``. A
 shift path is a bare link from one flop's output to the next one's scan input, and the

@@ -29,6 +29,30 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Clock gates strengthened after the split: $gates_strengthened"
 
+# The accumulator's flag gates take the SLVT cell of their strength. Their enables
+# come from the carry registers through the group decode, and at SS the gate's CLK
+# comes about 130 ps before the carry register's; the ICGx8DC (RVT) then asks 98.5 ps
+# of setup on ENA, and these checks were the only setup misses of runs/20 (-52.3 ps)
+# and runs/24 (-42.2 ps before the repair stage). The SLVT ICGx8DC asks 58 to 73 ps
+# on the same slews (the kit's SS Liberty), and the SLVT ICGx5 39 to 41 ps.
+set flag_gates_slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![string match ICG*_ASAP7_75t_R $name] || ![string match u_accumulator.g_flags*u_flag_gate.u_icg* [$inst getName]]} {
+    continue
+  }
+  set master [[ord::get_db] findMaster [string map {_ASAP7_75t_R _ASAP7_75t_SL} $name]]
+  if {$master eq "NULL"} {
+    error "No SLVT twin of $name"
+  }
+  $inst swapMaster $master
+  incr flag_gates_slvt
+}
+if {$flag_gates_slvt == 0} {
+  error "No flag gate found for the SLVT swap"
+}
+puts "Flag gates on SLVT: $flag_gates_slvt"
+
 # SRAM clock pins leave the tree for now
 # On one macro tree with the tiles, the builder clocks the SRAMs well before the
 # flops around them. They are hung on the register tree once it is built.

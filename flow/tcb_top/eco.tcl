@@ -298,6 +298,44 @@ if {[info exists ::env(ECO_REPEATERS)] && $::env(ECO_REPEATERS) eq "1"} {
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 8 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
+# Hold endpoints that the repair leaves short (runs/24: -20.1 ps at
+# u_result_stream.skid_valid after repair_timing -hold) take one delay cell at
+# their data pin a round, up to 5 ps of slack, where the pin's setup slack is at
+# least eco_hold_setup_floor ps: an HB1xp67 (RVT) adds about twice at SS what it
+# adds at FF. Rounds end when no endpoint is short or none can take a cell.
+set eco_hold_master HB1xp67_ASAP7_75t_R
+set eco_hold_setup_floor 60.0
+set eco_hold_added 0
+for {set round 0} {$round < 4} {incr round} {
+  set mended 0
+  set short 0
+  set seen {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+                  -slack_max 5 -sort_by_slack] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if {[get_property $pin is_port] || [dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    incr short
+    set setup [get_property $pin slack_max]
+    if {$setup eq "" || $setup < $eco_hold_setup_floor} {
+      puts [format "ECO: hold at %s short by %.1f ps keeps no delay cell (setup slack %s)" \
+        $name [expr {-[get_property $path slack]}] $setup]
+      continue
+    }
+    insert_buffer -buffer_cell $eco_hold_master -load_pins [list $pin] \
+      -buffer_name eco_hold_mend_$eco_hold_added -net_name eco_hold_mend_net_$eco_hold_added
+    incr eco_hold_added
+    incr mended
+  }
+  puts "ECO: hold round $round: $short endpoints short, $mended delay cells added"
+  if {$mended == 0} {
+    break
+  }
+}
+puts "ECO: $eco_hold_added delay cells added after the hold repair"
 
 # Only new and resized cells move in legalization.
 set locked {}
