@@ -305,24 +305,24 @@ repair_timing -hold -hold_margin 10 -verbose
 # adds at FF. Rounds end when no endpoint is short or none can take a cell.
 set eco_hold_master HB1xp67_ASAP7_75t_R
 set eco_hold_setup_floor 60.0
+set eco_hold_target 5.0
 set eco_hold_added 0
+# Register data pins, clock-gate enables among them, read by their pin slacks
+# (find_timing_paths with get_property on its path ends aborted in this OpenROAD).
+set eco_hold_pins [all_registers -data_pins]
 for {set round 0} {$round < 4} {incr round} {
   set mended 0
   set short 0
-  set seen {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
-                  -slack_max 5 -sort_by_slack] {
-    set pin [get_property $path endpoint]
-    set name [get_full_name $pin]
-    if {[get_property $pin is_port] || [dict exists $seen $name]} {
+  foreach pin $eco_hold_pins {
+    set hold [get_property $pin slack_min]
+    if {$hold eq "" || $hold >= $eco_hold_target} {
       continue
     }
-    dict set seen $name 1
     incr short
+    set name [get_full_name $pin]
     set setup [get_property $pin slack_max]
     if {$setup eq "" || $setup < $eco_hold_setup_floor} {
-      puts [format "ECO: hold at %s short by %.1f ps keeps no delay cell (setup slack %s)" \
-        $name [expr {-[get_property $path slack]}] $setup]
+      puts [format "ECO: hold at %s (%.1f ps) keeps no delay cell (setup slack %s)" $name $hold $setup]
       continue
     }
     insert_buffer -buffer_cell $eco_hold_master -load_pins [list $pin] \
@@ -330,7 +330,7 @@ for {set round 0} {$round < 4} {incr round} {
     incr eco_hold_added
     incr mended
   }
-  puts "ECO: hold round $round: $short endpoints short, $mended delay cells added"
+  puts "ECO: hold round $round: $short endpoints under $eco_hold_target ps, $mended delay cells added"
   if {$mended == 0} {
     break
   }
