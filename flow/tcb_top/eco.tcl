@@ -147,6 +147,10 @@ set port_leaves [lsort -unique [lmap entry [dict values [lindex $port_corners 0]
 
 # Delay buffers that may come out: a tree delay buffer with one load, with only port
 # registers behind it. Taking one out moves every port leaf below it one step earlier.
+# Since the chains took HB1xp67 cells in their middle (8415c20), only the BUFx2 next
+# to each leaf was such a buffer, and on runs/24 the balance found no move; an
+# HB1xp67 inside a chain gives a BUFx2's delay (16.2 against 16.0 ps at SS) and
+# counts as one step too.
 proc clock_sinks {inst} {
   set total 0
   set output [$inst getFirstOutput]
@@ -182,7 +186,7 @@ foreach leaf $port_leaves {
     if {![string match clk_*balance_* $name] && ![string match clk_eco_ports_* $name]} {
       continue
     }
-    if {[[$node getMaster] getName] ne "BUFx2_ASAP7_75t_SL"
+    if {[[$node getMaster] getName] ni {BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL}
         || [llength [[[$node findITerm Y] getNet] getITerms]] != 2} {
       continue
     }
@@ -200,6 +204,23 @@ dict for {name leaves} $removable {
   }
 }
 puts "ECO: [dict size $candidates] tree delay buffers with only port registers behind them"
+# The latest and earliest port registers at each corner, with their leaves' chains
+foreach {registers step reference} $port_corners {
+  set order [lsort -real -index 1 [lmap {name entry} $registers {list $name [lindex $entry 1] [lindex $entry 0]}]]
+  foreach entry [concat [lrange $order 0 1] [lrange $order end-2 end]] {
+    lassign $entry name arrival leaf
+    set chain [lmap node [balance_chain [$block findInst $leaf]] {[$node getMaster] getName}]
+    set removable_here 0
+    dict for {buffer leaves} $candidates {
+      if {$leaf in $leaves} {
+        incr removable_here
+      }
+    }
+    puts [format "ECO: port register %s %+.1f ps from the reference (step %.1f), leaf %s with %d port registers of %d sinks, %d removable ahead; chain %s" \
+      $name [expr {$arrival - $reference}] $step $leaf [dict get $leaf_registers $leaf] [clock_sinks [$block findInst $leaf]] \
+      $removable_here [lrange $chain 0 11]]
+  }
+}
 
 # Leaf counts of a set of added buffers and removed delay buffers
 proc port_effect {adds removed candidates} {
