@@ -1,0 +1,87 @@
+Both levels from an empty build folder, with the repair stage's new global route
+================================================================================
+
+The machine was replaced again, so this run starts from an empty build folder. The
+RTL is that of runs/24 (06a251b). The flow differs from runs/24's (e9eeb3f) in three
+places, all committed before the top's stages started:
+
+- ``flow/tcb_top/cts_pre.tcl`` (b3d3fa3): the accumulator's flag gates take the SLVT
+  cell of their strength. Their clock-gating checks were the only setup misses of
+  runs/20 and runs/24 at SS, and the RVT ICGx8DC asks 98.5 ps of setup on ``ENA``
+  there against 58 to 73 ps for the SLVT one (the kit's SS Liberty);
+- ``flow/tcb_top/eco.tcl`` (c5e7293): the repair stage routes its touched nets
+  globally against the wires of every other net, which are still in place, before it
+  clears every wire and routes in detail. This is the form of runs/24's third scratch
+  trial, whose first two detailed-route passes came out as the first route's;
+- ``flow/tcb_top/eco.tcl`` (b3d3fa3, 98c9e62, 1de6a5e): hold endpoints that the
+  repair's ``repair_timing -hold`` leaves under 5 ps take an HB1xp67 at their data
+  pin where their setup slack is 60 ps or more (runs/24 left -20.1 ps at
+  ``u_result_stream.skid_valid``), and the port balance may also take out an
+  HB1xp67 from a port leaf's delay chain, which since 8415c20 holds them in its
+  middle (runs/24's balance found no move).
+
+Thread counts are the pinned ones (tile 8, top 14).
+
+Tile
+----
+
+``make flow-tcb_tile-views`` started at 23:03 and wrote the views at about 00:05. The
+routed wire length is 183,281 um, as in runs/18, runs/23 and runs/24.
+``signoff run signoff/tcb_tile.toml -j 3 --record`` gives ``SIGNOFF PASS tcb_tile: 27
+passed`` with setup +2.632 ps, hold +4.456 ps, 25,429 synthesized cells and 11.126 mW,
+and ``runs/signoff.csv`` is unchanged by its record: the tile repeats runs/16 exactly
+a fourth time.
+
+Top, to the tree
+----------------
+
+``make flow-tcb_top-route`` started at about 00:07 and the tree stage ended at 00:52.
+Of the 104 flag-gate copies, all took their SLVT cell. The tree stage's log and
+``scripts/clock_power.tcl`` on ``4_1_cts.odb``:
+
+======================================  ======================  ======================
+Tree stage                              runs/24                 this run
+======================================  ======================  ======================
+leaves before balance                   207.6 to 680.9 ps       207.6 to 680.9 ps
+balance target                          630.9 ps                630.9 ps
+after balance                           554.9 to 677.5 ps       554.9 to 677.5 ps
+                                        (median 621.4)          (median 622.8)
+port leaves                             --                      15, latest 646.9 ps,
+                                                                33 delay buffers
+delay cells                             2,234                   2,309
+hold buffers (5 ps margin at FF)        4,418                   4,398
+clock cells above the gates             10.98 mW                11.08 mW
+======================================  ======================  ======================
+
+The port round pads the 15 port leaves to the latest of them, 646.9 ps, 16 ps after
+the balance target and 24 ps after the median leaf, so the port registers start late
+against the clock's reference arrival, which lies near the median.
+
+Top, global route
+-----------------
+
+The global route stage ran from 00:52 to 02:18 and its route ended with no overflow
+(15.02% of the resources used, 1,683,173 um). The flow's figures (func constraints,
+global-route parasitics, both corners, scan ports timed):
+
+===============================  ======================  ======================
+At global route                  runs/24                 this run
+===============================  ======================  ======================
+setup before repair              -126.5 ps, TNS -1,499   -119.8 ps, TNS -1,623
+hold before repair               -30.8 ps                -29.6 ps
+leaves on the global routes      581.4 to 714.8 ps       581.5 to 716.2 ps
+rebalance delay cells            964 (12 at the ports)   928 (13 at the ports)
+leaves after rebalance           650.5 to 714.7 ps       653.3 to 716.2 ps
+                                 (median 665.4)          (median 666.5)
+port leaves after rebalance      --                      latest 686.0 ps
+setup after setup repair         -134.8 ps, TNS -294     -143.9 ps, TNS -331
+                                 (scan_out)              (4 endpoints, all
+                                                         ``scan_out``)
+hold buffers at global route     13,866                  14,109
+after hold repair                setup -136.5 ps, hold   setup -141.3 ps, hold
+                                 -8.1 ps                 -1.0 ps
+===============================  ======================  ======================
+
+After the setup repair the flow's view has four failing endpoints, all scan outputs,
+which sign-off does not time in ``func``; no flag-gate check is among them. The port
+leaves end 19.5 ps after the median leaf.
