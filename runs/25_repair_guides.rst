@@ -85,3 +85,50 @@ after hold repair                setup -136.5 ps, hold   setup -141.3 ps, hold
 After the setup repair the flow's view has four failing endpoints, all scan outputs,
 which sign-off does not time in ``func``; no flag-gate check is among them. The port
 leaves end 19.5 ps after the median leaf.
+
+Detailed route
+--------------
+
+The detailed route ran from about 02:18 to 03:17 (59 minutes, 14 threads, 15 passes):
+29,554 violations after the first pass, 4,104 after the second and one mark after
+the last (runs/24: 30,023, 3,933 and one), with 1,514,916 um of wire and 1,044,774
+vias. On its extraction (``5_4_parasitics.log``, the flow's view with scan ports
+timed) setup reads -124.2 ps, hold -27.5 ps, with 916 slew and 2 capacitance
+violations.
+
+Repair stage
+------------
+
+``make flow-tcb_top-finish`` started at 03:17. From ``5_5_eco.log``:
+
+===================================  =================================================
+Step                                 Result
+===================================  =================================================
+port-register balance                62.6 ps from the reference (FF) and 32.6 ps from
+                                     their mean; 24 removable delay cells, none ahead
+                                     of the latest leaf; nothing added or taken out
+``repair_design``                    1,038 slew and 14 capacitance violations; 814
+                                     buffers in 1,034 nets, 228 cells resized
+``repair_timing -setup``             171 endpoints; 7 buffers, 34 cells resized
+                                     (``RSZ-0062``)
+``repair_timing -hold``              466 endpoints, 24 buffers (``RSZ-0064``)
+hold mend                            one endpoint under 5 ps,
+                                     ``u_result_stream.skid_valid`` (-2.8 ps), with
+                                     setup slack -3.0 ps, so no delay cell
+touched nets                         2,990, of which 1,636 had wires
+===================================  =================================================
+
+The port balance's log names the latest port registers at both corners:
+``u_ingest.beat_count[0]``, ``[1]`` and ``u_ingest.row_write``, +39.9 ps from the
+reference at SS and +62.6 ps at FF (sign-off allows 44.4 ps). Their leaf,
+``clk_cluster_1``, clocks six port registers and two other registers, so the three
+BUFx2 delay cells ahead of it are not port-only and may not come out; the earliest
+port registers (``u_ingest.row_write_data``, leaf ``_90945__copy1``, 13 port
+registers of 18 sinks) lie at +14.9 ps (SS) and -0.6 ps (FF). So the port leaves
+are padded at the tree stage to the latest of them (646.9 ps, 16 ps after the balance
+target), and the latest leaf shares its registers with others. Port registers on
+leaves of their own, padded to the balance target rather than to the latest port
+leaf, is the change that this points to. The same lateness is what leaves
+``u_result_stream.skid_valid`` between setup and hold: its clock comes 41.4 ps after
+the reference at SS and later still at FF, against an input budget counted from the
+reference.
