@@ -132,3 +132,17 @@ leaf, is the change that this points to. The same lateness is what leaves
 ``u_result_stream.skid_valid`` between setup and hold: its clock comes 41.4 ps after
 the reference at SS and later still at FF, against an input budget counted from the
 reference.
+
+The touched nets' global route (03:31 to 04:08) ended with 5 overflows, all on M7,
+and 223,205 um; every net had a guide. The detailed route then started from the guides
+with every wire cleared:
+
+=======================  ==================  ==================  ==================
+Violations after pass    first route         runs/24's stage     this stage
+=======================  ==================  ==================  ==================
+1                        29,554              47,433              30,832
+2                        4,104               33,641              4,107
+3                        --                  29,310              2,996
+=======================  ==================  ==================  ==================
+
+The repair stage's detailed route converges as the first route does.
