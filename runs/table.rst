@@ -70,6 +70,11 @@ enable hold (24)   global route        -136.5    -490      -8.1          0      
 enable hold (24)   detailed route      --        --        --            0         1    15 passes, 47 min, 14 threads
 enable hold (24)   GDS, s/o w/o DRC    -42.2     -428      -38.9         0         1    before the repair stage; hold at FF
 enable hold (24)   repair stage        --        --        --            0         --   stopped: 29,310 marks after 3 passes
+guides (25)        clock tree          --        --        --            --        --   1de6a5e, SLVT flag gates; 4,398 hold buffers
+guides (25)        global route        -141.3    -709      -1.0          0         --   928 rebalance cells; 14,109 hold buffers
+guides (25)        detailed route      --        --        --            0         1    15 passes, 59 min, 14 threads
+guides (25)        repair stage        --        --        --            5         1    2,990 nets routed against the others
+guides (25)        GDS, s/o w/o DRC    -41.8     -152      -8.8          5         1    SRAM write data; hold at skid_valid
 =================  ==================  ========  ========  ============  ========  ===  =========================
 
 Setup figures are at SS with the 5% derates and 30 ps of uncertainty. Before the
