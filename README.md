@@ -29,7 +29,9 @@ on runs/18's build (runs/19).
 
 The top is not signed off. It is routed and repaired on its extracted routes (the
 repair stage's detailed route ends with one router mark). `signoff` without DRC and
-routing on that layout passes __PASSCOUNT__ groups (__PASSLIST__) and is open on:
+routing on that layout passes 17 groups (lock, size, placement, equivalence, structure, crossings, grid,
+parasitics, corners, lvs, exceptions, constraints, sdc, macros, rtl, power and
+gate-level simulation) and is open on four:
 
 - slack: setup -41.8 ps at SS on 20 endpoints, SRAM write-data pins of the
   accumulator's banks (worst `u_accumulator.write_overflow[4]` to
@@ -39,8 +41,9 @@ routing on that layout passes __PASSCOUNT__ groups (__PASSLIST__) and is open on
 - electrical: 501 slew pins at SS (473 at TT, 474 at FF), worst 1.269 ns at
   `u_accumulator.record_q[457]` on the record bus, and one capacitance pin
   (24.4 fF against 23.0);
-__CLOCKS__
-__IR__
+- clocks: port skew 52.2 ps at TT and 60.5 ps at FF against 44.4 ps (SS passes),
+  `u_ingest.row_write` latest; 48 and 76 of 140 port registers over;
+- ir: static VSS drop 2.187% against 2%, 15.3 mV at the clock feeder `clk_feed_82`.
 
 DRC and routing were not run on this layout: DRC alone had run for over 2.5 hours
 at the top without ending (runs/19). The project's flat timing and power ratios on it:
@@ -71,7 +74,7 @@ clears).
 | Flops behind clock gates | at least 90% | tile 98.2%, top 95.2%, block 97.5% | `scripts/cell_shares.py`, runs/15 (3d8c78a) |
 | Tile start utilization | 58% | 57.3% | `scripts/utilization.py`, runs/07 |
 | Plain channels between tiles | at most 12 um | 10 um between columns; the two row channels (25.9 and 23.8 um) hold the clock spine and 12,452 and 436 top cells (22% and 1% of their area) | `flow/tcb_top/macros.tcl`; placement of runs/16 (73d0610) |
-| Static IR drop | 1% tile, 2% top | tile 0.38%; top __IRFIG__ | `signoff`, runs/07, runs/25 |
+| Static IR drop | 1% tile, 2% top | tile 0.38%; top 2.187% on VSS at `clk_feed_82` (fails; VDD passes) | `signoff`, runs/07, runs/25 |
 | Top cells | 55,000 | 54,446 at sign-off, buffers and ties aside (passes) | `signoff --only size` on runs/15's layout (3d8c78a); size passes on runs/25 |
 | Insertion delay, skew | 595 ps, 100 ps | __INSFIG__ | `scripts/flat_timing.py`, runs/25 |
 | Idle and quarter-load power | 15% and 40% of full | __POWFIG__ | `scripts/power_ratio.py`, runs/25 |
@@ -79,7 +82,7 @@ clears).
 | `signoff` check | Tile | Top |
 | --- | --- | --- |
 | full run | `SIGNOFF PASS` (runs/16, runs/18, runs/24, runs/25; `--release` on runs/18's build, runs/19) | not run on the present layout; on runs/15's layout (3d8c78a) `SIGNOFF FAIL` with DRC, LVS and mutants passing |
-| run without DRC and routing | -- | runs/25 (1de6a5e): __OPENLIST__ open; the other groups listed above pass |
+| run without DRC and routing | -- | runs/25 (1de6a5e): slack, electrical, clocks (port skew at TT and FF) and IR drop (VSS 2.187%) open; the other groups listed above pass |
 | coverage | 100% lines, 100% branches | 99.5% lines, 98.6% branches (RTL of 06a251b, bench of 7cb65a4) |
 | mutants | 29 of 30, 16 of 20 | 26 of 30, 18 of 20 (RTL of 06a251b, bench of 7cb65a4); the six survivors are those of runs/11, which change no port |
 
