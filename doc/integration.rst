@@ -66,9 +66,23 @@ early and late arrival, lies nearest the mean over every register clock pin of t
 clock in the top at every corner, with the tiles and the SRAMs left out. The chip's
 registers on those paths should be clocked with the reference's latency more than the
 block's ``clk`` pin. Sign-off lets each port register lie up to 5% of the period
-(44.4 ps) from the reference, about a tenth of the 355 ps and 445 ps budgets. The
-reference's latency and the port registers' offsets from it have not yet been measured
-on a layout, so the tables give the latencies of runs/15 on extracted parasitics, for
+(44.4 ps) from the reference, about a tenth of the 355 ps and 445 ps budgets. On the
+layout of runs/25 (sign-off's clock check, extracted routes, tiles as their Liberty
+views), the mean to which the reference register lies nearest, and the port register
+farthest from it, read:
+
+========================================  ========  ========  ========
+``clk`` pin to                            SS        TT        FF
+========================================  ========  ========  ========
+mean over the top's registers             621.0 ps  488.0 ps  415.8 ps
+port register farthest from it            +39.1 ps  +52.2 ps  +60.5 ps
+(at most 44.4 ps)                         (passes)  (fails)   (fails)
+========================================  ========  ========  ========
+
+For ``pclk`` the mean reads 107.6, 80.0 and 64.8 ps, and every APB port register lies
+within 21.6 ps of it. The port registers come late at TT and FF (``u_ingest.row_write``
+latest), which is open (see the end). The tables below give the latencies of runs/15
+on extracted parasitics, for
 ``clk`` from ``scripts/flat_timing.py`` on the flat block and for ``pclk`` from the
 sign-off's clock arrival. A register's figure is midway between its early and its late
 arrival.
