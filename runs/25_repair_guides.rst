@@ -146,3 +146,67 @@ Violations after pass    first route         runs/24's stage     this stage
 =======================  ==================  ==================  ==================
 
 The repair stage's detailed route converges as the first route does.
+
+The stage ended at 05:24 with one router mark (1,507,860 um, 1,060,295 vias; detailed
+route 67 minutes), and the finish stage at about 05:30.
+
+Repaired top
+------------
+
+.. image:: 25_top_routed.png
+
+``signoff run signoff/tcb_top.toml -j 6 --only`` every group but DRC and routing
+(05:30 to 06:04) ends ``SIGNOFF PARTIAL tcb_top (not signed off): 17 passed; open: ir,
+slack, clocks, electrical``:
+
+==========================  ===============================  ===============================
+Group                       runs/24, before its repair       this run, after the repair
+==========================  ===============================  ===============================
+setup at SS                 -42.2 ps, 34 flag-gate checks    -41.8 ps, 20 SRAM write-data
+                                                             pins (``write_overflow[4]`` to
+                                                             ``g_bank[1]`` ``wd_in[93]``)
+hold at FF                  -38.9 ps, 67 endpoints           -8.8 ps, 3 endpoints
+                                                             (``skid_valid``, both modes)
+slew pins at SS             924                              501 (worst 1.269 ns,
+                                                             ``record_q[457]``)
+capacitance pins            2                                1
+port skew SS / TT / FF      48.9 / 62.3 / 70.0 ps            39.1 / 52.2 / 60.5 ps
+VSS drop                    2.172%                           2.187% (``clk_feed_82``)
+==========================  ===============================  ===============================
+
+lvs, gate-level simulation, equivalence, crossings, power and the other groups pass.
+No flag-gate check is among the setup misses. The SRAM write-data paths are timed on
+views that are typical only, with twice the derate. The clock check's mean arrival
+over the top's registers, which the port budgets' reference register lies nearest,
+reads 621.0, 488.0 and 415.8 ps at SS, TT and FF.
+
+The project's checks on the same layout:
+
+==============================  ==========  ==========  ==========  ==========
+Flat timing                     func SS     func FF     shift SS    shift FF
+==============================  ==========  ==========  ==========  ==========
+setup WNS                       -41.8 ps    +176.9 ps   +827.0 ps   +1,341.4 ps
+hold WNS                        +11.4 ps    -4.5 ps     +11.4 ps    -4.5 ps
+tile insertion (at most 595)    717.7 ps    534.0 ps    --          --
+block skew (at most 100)        170.8 ps    195.9 ps    --          --
+port spread (at most 25)        10.9 ps     30.8 ps     --          --
+==============================  ==========  ==========  ==========  ==========
+
+``scripts/power_ratio.py``: full, quarter and idle 159.51, 64.77 and 24.76 mW of
+standard cells (15.5% and 40.6%, against 15% and 40%), clock trees 21.47 mW idle, as
+on runs/24's routes before the repair.
+
+Not run on this layout: DRC and routing, the full ``signoff run``, the hand-off views
+and the project's checks other than flat timing and power ratios.
+
+Next
+----
+
+The port registers set the clocks miss and the hold miss at ``skid_valid``. The tree
+stage pads the port leaves to the latest of them (646.9 ps against a balance target of
+630.9 ps), their branches are mostly wire and come later still at FF, and the latest
+leaf shares its registers with others, so the repair stage can only add delay. Port
+registers on leaves of their own, brought to below the reference at SS at the tree
+stage so that the repair stage's balance has room at both corners, is the change
+that this run points to. The record bus's slew and the VSS drop at the clock feeders
+are open as before.

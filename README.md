@@ -48,9 +48,16 @@ gate-level simulation) and is open on four:
 DRC and routing were not run on this layout: DRC alone had run for over 2.5 hours
 at the top without ending (runs/19). The project's flat timing and power ratios on it:
 
-__FLAT__
+- flat timing (`scripts/flat_timing.py`, both netlists with their SPEF): functional
+  mode setup -41.8 ps at SS, hold +11.4 ps at SS and -4.5 ps at FF; tile registers
+  up to 717.7 ps at SS (at most 595); block skew 170.8 ps (SS) and 195.9 ps (FF)
+  against 100; port registers within 10.9 ps (SS) and 30.8 ps (FF) of their mean
+  (at most 25); shift mode setup +827.0 ps and hold +11.4 ps at SS, setup +1,341.4 ps and hold -4.5 ps at FF;
 
-__POWER__
+- power ratios (`scripts/power_ratio.py`, standard cells of the top and twelve
+  tiles at TT on the bench's activity): idle 15.5% and quarter load 40.6% of full
+  load (159.51, 64.77 and 24.76 mW) against 15% and 40%, about 0.8 and 1.0 mW over;
+  the clock trees take 21.5 mW of the idle run.
 
 The port registers' clock is the open cause behind the port skew and the hold miss
 at `skid_valid`: the tree pads the port leaves to the latest of them, and the
@@ -67,7 +74,7 @@ clears).
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Core clock, tile | 888.9 ps at SS | routed and extracted: +2.6 ps setup, +4.5 ps hold | `signoff`, runs/25 (as runs/16) |
-| Core clock, top | 888.9 ps at SS | extracted, after the repair stage, sign-off without DRC and routing: setup -41.8 ps at SS (20 SRAM write-data endpoints); hold -8.8 ps at FF (3 endpoints) with the tiles as Liberty views__FLATHOLD__ | `signoff --only ...` and `scripts/flat_timing.py`, runs/25 |
+| Core clock, top | 888.9 ps at SS | extracted, after the repair stage, sign-off without DRC and routing: setup -41.8 ps at SS (20 SRAM write-data endpoints); hold -8.8 ps at FF (3 endpoints) with the tiles as Liberty views; flat timing reads hold -4.5 ps at FF | `signoff --only ...` and `scripts/flat_timing.py`, runs/25 |
 | Pass length (`slot_cycles`) | at most 68 | 68 | top bench, run `saturated` (c7ad324) |
 | Input stalls at 81.84 Msps | 0 | 0 | top bench, run `full` (c7ad324) |
 | SLVT share | at most 32% | tile 12.5%, top 4.5%, block 10.9% | `scripts/cell_shares.py`, runs/15 (3d8c78a) |
@@ -76,8 +83,8 @@ clears).
 | Plain channels between tiles | at most 12 um | 10 um between columns; the two row channels (25.9 and 23.8 um) hold the clock spine and 12,452 and 436 top cells (22% and 1% of their area) | `flow/tcb_top/macros.tcl`; placement of runs/16 (73d0610) |
 | Static IR drop | 1% tile, 2% top | tile 0.38%; top 2.187% on VSS at `clk_feed_82` (fails; VDD passes) | `signoff`, runs/07, runs/25 |
 | Top cells | 55,000 | 54,446 at sign-off, buffers and ties aside (passes) | `signoff --only size` on runs/15's layout (3d8c78a); size passes on runs/25 |
-| Insertion delay, skew | 595 ps, 100 ps | __INSFIG__ | `scripts/flat_timing.py`, runs/25 |
-| Idle and quarter-load power | 15% and 40% of full | __POWFIG__ | `scripts/power_ratio.py`, runs/25 |
+| Insertion delay, skew | 595 ps, 100 ps | extracted, flat, top of runs/25: tile registers up to 717.7 ps at SS and 534.0 ps at FF, block skew 170.8 ps (SS) and 195.9 ps (FF), port registers 10.9 and 30.8 ps from their mean (at most 25) | `scripts/flat_timing.py`, runs/25 |
+| Idle and quarter-load power | 15% and 40% of full | block (top and 12 tiles) on the top of runs/25: 15.5% and 40.6% (159.51, 64.77 and 24.76 mW of standard cells; fails by about 1 mW) | `scripts/power_ratio.py`, runs/25 |
 
 | `signoff` check | Tile | Top |
 | --- | --- | --- |
@@ -112,11 +119,11 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 Build output goes to `build/`, which may be a link to a cache folder.
 
-A `make signoff` from an empty build folder takes longer than a working day: the
-tile about 2 h 10 min to its views (runs/18), the top about 3 h 40 min to its
-detailed route, the detailed route and the repair stage (which routes the block again)
-about 2 h 30 min each, and the top's sign-off another hour without DRC, which alone
-has run for over 2.5 hours at the top. Each flow stage leaves a stamp holding the
+A `make signoff` from an empty build folder takes most of a working day on a
+15-core machine (runs/25): the tile about an hour to its views, the top about 3 h 10
+min to its detailed route, the repair stage (which routes the block again) about 2 h
+10 min and its finish 6 min, and the top's sign-off about 35 minutes without DRC,
+which alone has run for over 2.5 hours at the top. Each flow stage leaves a stamp holding the
 hash of its inputs' content (`build/flow/LEVEL/stamps/`), so a `make signoff` that
 is stopped goes on from the last stage that ended when it is started again on the
 same build folder, and a stage runs again only when the content of its inputs
