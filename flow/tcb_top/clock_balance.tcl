@@ -13,26 +13,45 @@ read_sdc $::env(TCB_SDC)
 set_propagated_clock [all_clocks]
 set leaves [balance_leaves $tile_latency]
 balance_report "Clock leaves before balance" $leaves
-set target [balance_window_target $leaves 50.0]
+set late_share 50.0
+set target [balance_window_target $leaves $late_share]
 puts [format "Clock balance target %.1f ps" $target]
 
 # First round: each node of the tree gets the delay that all leaves below it
 # still need, so that shared delay sits as high as it can. The second round
-# corrects each leaf by what remains.
+# corrects each leaf by what remains. The tiles keep the late end of the window,
+# late_share after the target, as they did when their own late column set it:
+# with the tile trunk they can come earlier than the top's late end, and the
+# paths between the tiles and the top were timed with the tiles there.
 set step 18.0
-lassign [balance_needs $leaves $target] need parent
+lassign [balance_needs [balance_tiles_late $leaves $late_share] $target] need parent
 set parent_of_leaf {}
 dict for {child node} $parent {
   dict set parent_of_leaf $node 1
 }
 
 # The tile tree takes its delay at its root only, so that the columns stay
-# matched for the chains between neighbouring tiles.
+# matched for the chains between neighbouring tiles, and the tile trunk takes
+# none, so that the delay cells stand at the hub rather than at the clock port.
+set ::mid_feeders [balance_mid_feeders]
+proc balance_takes_delay {node} {
+  expr {![string match clk_tiles_* [$node getName]] && ![string match clk_tile_trunk_* [$node getName]]
+    && ![dict exists $::mid_feeders $node]}
+}
 dict for {node missing} $need {
-  if {[string match clk_tiles_* [$node getName]]} {
+  if {![balance_takes_delay $node]} {
     continue
   }
-  set above [expr {[dict exists $parent $node] ? [dict get $need [dict get $parent $node]] : 0.0}]
+  # delay already given above: that of the nearest ancestor that takes delay
+  set above 0.0
+  set up $node
+  while {[dict exists $parent $up]} {
+    set up [dict get $parent $up]
+    if {[balance_takes_delay $up]} {
+      set above [dict get $need $up]
+      break
+    }
+  }
   set count [expr {int(floor(($missing - $above) / $step))}]
   if {$count > 0} {
     balance_insert $node $count
@@ -42,21 +61,39 @@ set leaves [balance_leaves $tile_latency]
 balance_report "Clock leaves after $balance_added delay buffers" $leaves
 
 # A gate that drives registers and another gate gets a buffer for its registers,
-# which takes their delay, so that the gates below it keep theirs.
-foreach leaf $leaves {
-  lassign $leaf inst arrival
-  if {[string match clk_tiles* [$inst getName]] || $arrival >= $target - $step / 2} {
-    continue
-  }
-  if {[dict exists $parent_of_leaf $inst]} {
-    set inst [balance_split $inst registers]
-  }
-  balance_insert $inst [expr {int(floor(($target - $arrival) / $step + 0.5))}]
+# which takes their delay, so that the gates below it keep theirs. The port leaves
+# wait for the port round.
+set port_leaf_set {}
+foreach inst [balance_port_leaves] {
+  dict set port_leaf_set $inst 1
 }
-set leaves [balance_leaves $tile_latency]
-balance_report "Clock leaves after $balance_added delay buffers" $leaves
+# The round repeats on fresh arrivals while leaves stay early: a delay chain ahead
+# of a gate copy takes the copy's clock-pin load off the gate above it, so sixteen
+# chains under one gate made that gate faster by about as much as they gave, and its
+# copies stayed 60 ps before the target (tree-stage trial on runs/25's placement).
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set early 0
+  foreach leaf $leaves {
+    lassign $leaf inst arrival
+    if {[string match clk_tiles* [$inst getName]] || [dict exists $port_leaf_set $inst]
+        || $arrival >= $target - $step / 2} {
+      continue
+    }
+    incr early
+    if {[dict exists $parent_of_leaf $inst]
+        && [llength [balance_chain_children $inst]] > 0} {
+      set inst [balance_split $inst registers]
+    }
+    balance_insert $inst [expr {int(floor(($target - $arrival) / $step + 0.5))}]
+  }
+  set leaves [balance_leaves $tile_latency]
+  balance_report "Clock leaves after $balance_added delay buffers (leaf round $pass, $early early leaves)" $leaves
+  if {$early == 0} {
+    break
+  }
+}
 
-# Port registers together
+# Port registers together, near the mean of the top's registers
 balance_ports $leaves $step clk_balance
 set leaves [balance_leaves $tile_latency]
 balance_report "Clock leaves after the port round, $balance_added delay buffers" $leaves

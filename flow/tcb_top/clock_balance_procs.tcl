@@ -132,6 +132,61 @@ proc balance_window_target {leaves late_share} {
   return [expr {max($tile_late, $top_late) - $late_share}]
 }
 
+# A region feeder followed by another feeder takes no delay, so that the delay of a
+# region stands at the far end of its feeder, by the region, and not at the rib:
+# in runs/25 ten feeders at one rib buffer, with their delay chains, stood in one
+# spot of the channel beside the tile array, where sign-off's VSS drop peaked. The
+# set is taken before any delay goes in, since a delay cell put in after a feeder
+# would hide the feeder behind it.
+proc balance_mid_feeders {} {
+  global balance_block
+  set mid {}
+  foreach inst [$balance_block getInsts] {
+    if {![string match clk_feed_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match clk_feed_* [[$iterm getInst] getName]]} {
+        dict set mid $inst 1
+        break
+      }
+    }
+  }
+  return $mid
+}
+
+# Leaves with each tile leaf counted late_share earlier, so that a balance to the
+# target brings the tiles to the window's late end
+proc balance_tiles_late {leaves late_share} {
+  lmap leaf $leaves {
+    lassign $leaf inst arrival count
+    if {[string match clk_tiles* [$inst getName]]} {
+      list $inst [expr {$arrival - $late_share}] $count
+    } else {
+      set leaf
+    }
+  }
+}
+
+# Mean late clock arrival over the top's own registers: the tiles and the SRAMs
+# left out, as sign-off's clock reference leaves out block macros
+proc balance_register_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set total [expr {$total + [balance_arrival [get_full_name $pin]]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no register on clk for the mean arrival"
+  }
+  expr {$total / $count}
+}
+
 proc balance_report {label leaves} {
   set arrivals [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
   set count [llength $arrivals]
@@ -272,10 +327,19 @@ proc balance_port_leaves {} {
   dict keys $leaves
 }
 
-# The port registers of both edges come together (review finding R9): every port
-# leaf earlier than the latest by more than half a step takes delay up to it. A
-# leaf that also drives other clock cells gets a buffer for its registers first.
+# The port registers of both edges come together (review finding R9), near the
+# clock reference, which is the mean arrival over the top's registers: every port
+# leaf earlier than port_lead before that mean by more than half a step takes delay
+# up to it. A leaf that also drives other clock cells gets a buffer for its
+# registers first. The port registers stand port_lead ahead of the mean at SS
+# because their branches are mostly wire and BUFx24, which keep more of their delay
+# at FF than the delay chains of the other leaves: in runs/25 the branch-fed port
+# registers were 37 ps after the mean at SS and 58 ps after it at FF. Padding them
+# to the latest port leaf (646.9 ps against a target of 630.9 ps in runs/25) had
+# put them 39.1, 52.2 and 60.5 ps after the reference at SS, TT and FF.
+set ::port_lead 10.0
 proc balance_ports {leaves step stem} {
+
   set arrivals {}
   foreach leaf $leaves {
     dict set arrivals [lindex $leaf 0] [lindex $leaf 1]
@@ -286,7 +350,11 @@ proc balance_ports {leaves step stem} {
       lappend port_leaves $inst
     }
   }
-  set latest [tcl::mathfunc::max {*}[lmap inst $port_leaves {dict get $arrivals $inst}]]
+  set mean [balance_register_mean]
+  set latest [expr {$mean - $::port_lead}]
+  set port_arrivals [lmap inst $port_leaves {dict get $arrivals $inst}]
+  puts [format "Port leaves: %d, %.1f to %.1f ps; registers' mean %.1f ps, port target %.1f ps" \
+    [llength $port_leaves] [tcl::mathfunc::min {*}$port_arrivals] [tcl::mathfunc::max {*}$port_arrivals] $mean $latest]
   set added 0
   foreach inst $port_leaves {
     set arrival [dict get $arrivals $inst]
@@ -300,7 +368,7 @@ proc balance_ports {leaves step stem} {
     balance_insert $inst $count $stem
     incr added $count
   }
-  puts [format "Port leaves: %d, latest %.1f ps, %d delay buffers" [llength $port_leaves] $latest $added]
+  puts [format "Port leaves: %d, target %.1f ps, %d delay buffers" [llength $port_leaves] $latest $added]
 }
 
 # Clock cells driven by a cell's output

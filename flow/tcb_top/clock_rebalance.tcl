@@ -21,11 +21,15 @@ namespace eval rebalance {
   variable block [ord::get_db_block]
   variable tile_latency 264.0
   variable step 18.0
+  # The tiles keep the window's late end, as at the tree stage (clock_balance.tcl).
+  variable late_share 50.0
   # SRAMs come up to this much early, so that the registers that write them hold at
   # FF, where the delay buffers above an SRAM shrink more than the wires above its
   # registers; the read paths gain as much. Each SRAM's own lead is set from its
-  # slacks below.
-  variable memory_lead_most 150.0
+  # slacks below. The most is 90 ps: the earliest SRAM sets the early end of the
+  # block's skew, and in runs/25 a context memory's lead of 106 ps put it 74 ps before
+  # the mean of the top's registers (flat skew 170.8 ps at SS).
+  variable memory_lead_most 90.0
   variable memory_lead_least 30.0
   variable memory_lead {default 150.0}
   # memory_clocks.tcl left each SRAM this much ahead of its unit's registers.
@@ -90,15 +94,17 @@ proc rebalance::fixed {inst} {
   string match {clk_tiles_*} [$inst getName]
 }
 
-# The tile tree's root takes what its earliest tile leaf still needs.
+# The tile tree's root takes what its latest tile leaf still needs to reach the
+# window's late end.
 proc rebalance::tiles {leaves target} {
   variable block
   variable step
+  variable late_share
   set missing {}
   foreach leaf $leaves {
     lassign $leaf inst arrival
     if {[fixed $inst]} {
-      lappend missing [expr {$target - $arrival}]
+      lappend missing [expr {$target + $late_share - $arrival}]
     }
   }
   set count [expr {int(floor([tcl::mathfunc::min {*}$missing] / $step + 0.25))}]
@@ -115,9 +121,12 @@ proc rebalance::tiles {leaves target} {
 # One round: shared delay as high in the tree as it can sit
 proc rebalance::shared {leaves target} {
   variable step
-  lassign [balance_needs $leaves $target] need parent
+  variable late_share
+  lassign [balance_needs [balance_tiles_late $leaves $late_share] $target] need parent
+  set mid_feeders [balance_mid_feeders]
   dict for {node missing} $need {
-    if {[fixed $node] || [string match {clk_spine*} [$node getName]]} {
+    if {[fixed $node] || [string match {clk_spine*} [$node getName]] || [string match {clk_tile_trunk*} [$node getName]]
+        || [dict exists $mid_feeders $node]} {
       continue
     }
     # delay already given above: that of the nearest ancestor that takes delay
@@ -125,7 +134,8 @@ proc rebalance::shared {leaves target} {
     set up $node
     while {[dict exists $parent $up]} {
       set up [dict get $parent $up]
-      if {![fixed $up] && ![string match {clk_spine*} [$up getName]]} {
+      if {![fixed $up] && ![string match {clk_spine*} [$up getName]] && ![string match {clk_tile_trunk*} [$up getName]]
+          && ![dict exists $mid_feeders $up]} {
         set above [dict get $need $up]
         break
       }
@@ -149,9 +159,14 @@ proc rebalance::leafwise {leaves target} {
       break
     }
   }
+  # the port leaves wait for the port round
+  set port_leaf_set {}
+  foreach inst [balance_port_leaves] {
+    dict set port_leaf_set $inst 1
+  }
   foreach leaf $leaves {
     lassign $leaf inst arrival
-    if {[fixed $inst] || $arrival >= $target - $step / 2} {
+    if {[fixed $inst] || [dict exists $port_leaf_set $inst] || $arrival >= $target - $step / 2} {
       continue
     }
     if {[dict exists $parents $inst]} {
@@ -167,7 +182,7 @@ proc rebalance::leafwise {leaves target} {
 rebalance::memory_leads
 set rebalance_leaves [rebalance::leaves]
 balance_report "Clock leaves on the global routes" $rebalance_leaves
-set rebalance_target [balance_window_target $rebalance_leaves 50.0]
+set rebalance_target [balance_window_target $rebalance_leaves $rebalance::late_share]
 puts [format "Clock rebalance target %.1f ps" $rebalance_target]
 global_route -start_incremental
 rebalance::shared $rebalance_leaves $rebalance_target
@@ -184,7 +199,11 @@ detailed_placement
 global_route -end_incremental -resistance_aware -allow_congestion
 set rebalance_leaves [rebalance::leaves]
 balance_report "Clock leaves after the leaf round" $rebalance_leaves
+# A second leaf round on fresh arrivals: chains ahead of gate copies unload the gate
+# above them, which then comes earlier (clock_balance.tcl).
 global_route -start_incremental
+rebalance::leafwise $rebalance_leaves $rebalance_target
+puts "Clock rebalance, second leaf round: $balance_added delay buffers"
 puts "Clock rebalance, tile root again: [rebalance::tiles $rebalance_leaves $rebalance_target] delay buffers"
 detailed_placement
 global_route -end_incremental -resistance_aware -allow_congestion

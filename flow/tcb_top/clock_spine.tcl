@@ -106,11 +106,30 @@ foreach iterm [$clock_net getITerms] {
 puts "Clock port sinks: [llength $tile_pins] tiles, [llength $gate_pins] gates, [llength $flop_pins] registers"
 
 # Ungated registers in clusters of at most cluster_size, each behind a buffer at
-# its centre, so that every register hangs on a small net with one head.
+# its centre, so that every register hangs on a small net with one head. The stream
+# port registers are clustered apart from the rest, so that their heads carry no
+# other register and the balance can move them alone: in runs/25 the latest port
+# leaf, clk_cluster_1, also clocked two other registers, and no delay above it could
+# come out.
 set heads $gate_pins
 set cluster_number 0
-foreach cluster [cut_sinks [lmap iterm $flop_pins {list {*}[sink_centre $iterm] $iterm}] $cluster_size \
-    $cluster_span] {
+set port_flops {}
+set other_flops {}
+foreach iterm $flop_pins {
+  if {[dict exists $::port_registers [[$iterm getInst] getName]]} {
+    lappend port_flops $iterm
+  } else {
+    lappend other_flops $iterm
+  }
+}
+set clusters {}
+foreach group [list $port_flops $other_flops] {
+  if {[llength $group] > 0} {
+    set clusters [concat $clusters [cut_sinks [lmap iterm $group {list {*}[sink_centre $iterm] $iterm}] \
+      $cluster_size $cluster_span]]
+  }
+}
+foreach cluster $clusters {
   incr cluster_number
   set xs [lmap sink $cluster {lindex $sink 0}]
   set ys [lmap sink $cluster {lindex $sink 1}]
@@ -129,7 +148,7 @@ foreach cluster [cut_sinks [lmap iterm $flop_pins {list {*}[sink_centre $iterm] 
   $head setPlacementStatus PLACED
   lappend heads [$head findITerm A]
 }
-puts "Ungated registers: $cluster_number cluster buffers"
+puts "Ungated registers: $cluster_number cluster buffers, [llength $port_flops] port registers among them"
 
 # Tile columns and the hub
 # Rows 0 and 1 put their clock pins on the two sides of the channel between them,
@@ -178,8 +197,23 @@ proc nearest_tap {spine x} {
 # column node had driven all three pins, and the upper pin came 54 ps after the
 # lower ones (runs/15).
 set hub_x [expr {([lindex $column_keys 1] + [lindex $column_keys 2]) / 2.0}]
-set hub_net [lindex [nearest_tap $spine $hub_x] 2]
-set tile_root [spine_buffer clk_tile_root $trunk_master $hub_x $hub_y $hub_net]
+# The tile root hangs on a trunk of its own from the clock port, beside the spine:
+# on runs/25's routes the spine buffer ahead of the root drove 21 loads (the delay
+# chains of the ribs, feeders and port branches) and took 89 ps, the next one 58 ps,
+# and the tile root's input came at 269 ps at SS, where a step of the spine with one
+# load takes 57 ps. The root stands at the trunk's end at the hub.
+set tile_trunk [spine_path clk_tile_trunk $trunk_master \
+  [list [list [expr {$entry_x + 4.0}] [expr {$port_y + 3.0}]] [list [expr {$entry_x + 4.0}] $hub_y] [list $hub_x $hub_y]] \
+  $clock_net]
+lassign [lindex $tile_trunk end] trunk_x trunk_y trunk_net
+if {abs($trunk_x - $hub_x) + abs($trunk_y - $hub_y) < 1.0} {
+  set root_inst [[$trunk_net getFirstOutput] getInst]
+  $root_inst rename "clk_tile_root_[incr spine_count]"
+  set tile_root $trunk_net
+} else {
+  set tile_root [spine_buffer clk_tile_root $trunk_master $hub_x $hub_y $trunk_net]
+}
+puts "Tile trunk: [llength $tile_trunk] buffers up to the hub"
 foreach half {0 1} {
   set left [lindex $column_keys [expr {2 * $half}]]
   set right [lindex $column_keys [expr {2 * $half + 1}]]
@@ -209,15 +243,42 @@ foreach half {0 1} {
 # every spine step on each, so that both edges see the same mix of wire and cells
 # at every corner (design review R9). West leaves padded by delay buffers against
 # east leaves delayed by wire would spread by 61 to 128 ps at FF (design review C2).
-set port_heads {}
-foreach iterm $heads {
-  set inst [$iterm getInst]
-  set output [$inst getFirstOutput]
-  foreach sink [[$output getNet] getITerms] {
-    if {[dict exists $::port_registers [[$sink getInst] getName]]} {
-      lappend port_heads $iterm
-      break
+# A head counts as a port head when a port register lies below it, through clock
+# gates too: in runs/25 u_ingest.u_beat_gate clocked the gates of 64 port registers,
+# which then hung on a region tree with delay chains above them and came 55 ps
+# before the branch-fed port registers at FF, and level with them at SS. Returns the
+# number of gates between the net and the nearest port register, or -1.
+proc port_register_depth {net depth} {
+  set found -1
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} {
+      continue
     }
+    set inst [$sink getInst]
+    if {[dict exists $::port_registers [$inst getName]]} {
+      return $depth
+    }
+    set master [[$inst getMaster] getName]
+    if {$depth < 4 && ([string match ICG* $master] || [string match BUF* $master])} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set below [port_register_depth [$output getNet] [expr {$depth + 1}]]
+        if {$below >= 0 && ($found < 0 || $below < $found)} {
+          set found $below
+        }
+      }
+    }
+  }
+  return $found
+}
+set port_heads {}
+set port_depth {}
+foreach iterm $heads {
+  set output [[$iterm getInst] getFirstOutput]
+  set depth [port_register_depth [$output getNet] 0]
+  if {$depth >= 0} {
+    lappend port_heads $iterm
+    dict set port_depth $iterm $depth
   }
 }
 set west_heads {}
@@ -243,13 +304,26 @@ lassign [heads_centre $east_heads] east_port_x east_port_y
 set port_node_x [expr {($west_x + $east_port_x) / 2.0}]
 lassign [nearest_tap $spine $port_node_x] node_x node_y node_net
 set port_node [spine_buffer clk_ports_node $trunk_master $node_x $node_y $node_net]
+# A head with a gate between it and its port registers (the beat gate ahead of the
+# sample capture gates) takes the branch two buffers before its end: on the branch's
+# end its gates' registers came 89 ps after a cluster's there (tree-stage trial on
+# runs/25's placement, against 17 ps through a cluster buffer), and one buffer before
+# the end still 40 ps after the other port registers (second trial), later than any
+# delay could be taken out. Earlier heads are padded by the port round.
 foreach side {west east} sinks [list $west_heads $east_heads] x [list $west_x $east_port_x] y [list $west_y $east_port_y] {
-  set branch_net [lindex [spine_path clk_ports_$side $trunk_master \
-    [list [list $node_x $node_y] [list $x $node_y] [list $x $y]] $port_node] end 2]
+  set branch [spine_path clk_ports_$side $trunk_master \
+    [list [list $node_x $node_y] [list $x $node_y] [list $x $y]] $port_node]
+  set branch_net [lindex $branch end 2]
+  set early_net [lindex $branch [expr {max(0, [llength $branch] - 3)}] 2]
   foreach sink $sinks {
     set iterm [lindex $sink 2]
     $iterm disconnect
-    $iterm connect $branch_net
+    if {[dict get $port_depth $iterm] > 0} {
+      $iterm connect $early_net
+      puts "Port head [[$iterm getInst] getName] on [$early_net getName], two buffers before the branch's end"
+    } else {
+      $iterm connect $branch_net
+    }
   }
 }
 set port_set {}

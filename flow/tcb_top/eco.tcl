@@ -357,6 +357,11 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 puts "ECO: $eco_hold_added delay cells added after the hold repair"
+# Slew and capacitance once more: the setup repair's resizing and VT swaps and the
+# hold cells change loads and drives after the first pass. On runs/25 sign-off found
+# one capacitance pin after this stage (an AOI21x1 into an SRAM write-data pin, 24.4
+# fF against 23.0).
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 
 # Only new and resized cells move in legalization.
 set locked {}
