@@ -11,8 +11,9 @@ reachable from its east edge, the APB fabric to its north and the PLL at its sou
 corner. The ports and registers are specified in the interface specification and the
 design in the design plan.
 
-The block is not signed off. The figures below are those of the fourth routed top
-(runs/15) and the signed-off tile (runs/07), and the open items are listed at the end.
+The block is not signed off. The figures below are those of the top's layout of
+runs/25 (RTL of 06a251b, flow of 1de6a5e, after its repair stage) and of the
+signed-off tile of the same run, and the open items are listed at the end.
 
 Outline and pins
 ----------------
@@ -81,31 +82,23 @@ port register farthest from it            +39.1 ps  +52.2 ps  +60.5 ps
 
 For ``pclk`` the mean reads 107.6, 80.0 and 64.8 ps, and every APB port register lies
 within 21.6 ps of it. The port registers come late at TT and FF (``u_ingest.row_write``
-latest), which is open (see the end). The tables below give the latencies of runs/15
-on extracted parasitics, for
-``clk`` from ``scripts/flat_timing.py`` on the flat block and for ``pclk`` from the
-sign-off's clock arrival. A register's figure is midway between its early and its late
-arrival.
+latest), which is open (see the end). The table below gives the latencies of the same
+layout on the flat block (``scripts/flat_timing.py``, extracted routes of both
+levels), where a register's figure is midway between its early and its late arrival.
 
 ========================================  ========  ========  ================
 ``clk`` pin to                            SS        FF        Specification
 ========================================  ========  ========  ================
-port registers, mean                      657.2 ps  405.7 ps
-port register farthest from the mean      50.0 ps   84.9 ps   at most 25 ps
-latest tile register                      766.8 ps  522.2 ps  at most 595 ps
-latest tile register, late arrival        819.4 ps  556.3 ps
-skew over every ``clk`` register          216.8 ps  197.3 ps  at most 100 ps
+port registers, mean                      649.3 ps  445.5 ps
+port register farthest from the mean      10.9 ps   30.8 ps   at most 25 ps
+latest tile register                      717.7 ps  534.0 ps  at most 595 ps
+latest tile register, late arrival        764.5 ps  568.1 ps
+skew over every ``clk`` register          170.8 ps  195.9 ps  at most 100 ps
 ========================================  ========  ========  ================
 
-=========================================  ========  ========
-``pclk`` pin to                            SS        FF
-=========================================  ========  ========
-port registers, mean                       109.8 ps  69.4 ps
-=========================================  ========  ========
-
-These latencies miss the specification's limits and belong to the clock tree of runs/15.
-They will change with the next tree, and the chip's clock budget should be taken from
-the views of the layout that is handed over.
+These latencies miss the specification's limits and belong to the clock tree of
+runs/25. They will change with the next tree, and the chip's clock budget should be
+taken from the views of the layout that is handed over.
 
 Port budgets
 ------------
@@ -185,7 +178,7 @@ Scan
 Scan is full and every clock gate takes ``scan_en`` on its test enable, so all flops
 shift. ``scan_in[k]`` and ``scan_out[k]`` are the ends of chain ``k``. In scan shift
 ``scan_en`` is 1, both clocks run at 200 MHz and both resets are held high, because the
-reset synchronizers' flops sit in the chains. The chain lengths are those of runs/15.
+reset synchronizers' flops sit in the chains. The chain lengths are those of runs/25.
 
 =====  ========  =========================================  =========================
 Chain  Clock     Through                                    Flops
@@ -233,8 +226,8 @@ the bumps is outside it.
 =====  =====  =================================================  ========
 Level  Share  Measured                                           Run
 =====  =====  =================================================  ========
-tile   1%     0.38%, fed at its M6 strap pins                    runs/07
-top    2%     1.85% on ``VSS`` (13.0 mV), 1.14% on ``VDD`` (8.0  runs/15
+tile   1%     0.60% on each rail, fed at its M6 strap pins       runs/25
+top    2%     2.19% on ``VSS`` (15.3 mV), 1.60% on ``VDD`` (11.2 runs/25
               mV)
 =====  =====  =================================================  ========
 
@@ -291,27 +284,32 @@ macros are estimates.
 Open items
 ----------
 
-The top's sign-off on runs/15 ends in ``SIGNOFF FAIL``. What is open stands in
-``signoff/pending`` with its figure:
+The top's sign-off on runs/25 ran every group but DRC and routing and ends in
+``SIGNOFF PARTIAL``. What is open stands in ``signoff/pending`` with its figure:
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
    * - Item
-     - Figure (runs/15)
+     - Figure (runs/25)
    * - Setup and hold
-     - setup -204.6 ps at SS over 95 endpoints, worst from ``u_tile_11/res_out[5]`` to
-       the accumulator's row read, and -5.3 ps at TT. Hold -66.5 ps at FF and -30.4 ps at
-       TT at the result port's skid flag from ``m_axis_tready``.
+     - setup -41.8 ps at SS on 20 SRAM write-data pins of the accumulator banks (the
+       SRAM views are typical only, so these are estimates); hold -8.8 ps at FF on 3
+       endpoints, from ``m_axis_tready`` to ``u_result_stream.skid_valid``
    * - Clock tree
-     - the skid flag lies 45.9 ps from the port registers' mean at SS (at most 44.4 ps),
-       and clock-pin slew reaches 236.7 ps at TT on 601 pins (at most 60 ps)
+     - port registers up to 52.2 ps (TT) and 60.5 ps (FF) from the reference, against
+       44.4 ps; SS passes at 39.1 ps
    * - Flat timing
      - the insertion delay, skew and port spread in the table above, and on the flat
-       block setup -235.0 ps at SS and hold -32.5 ps at FF
+       block setup -41.8 ps at SS and hold -4.5 ps at FF in both modes
    * - Electrical
-     - slew over the limit on 1,267 pins (worst 1.672 ns) and capacitance on 9 pins, the
-       worst on the nets from the east tile column's ``res_out`` to the accumulator
-   * - Size
-     - 54,446 top cells at sign-off against 48,000
+     - slew over the limit on 501 pins at SS (worst 1.269 ns, on the record bus) and
+       capacitance on 1 pin (24.4 fF against 23.0 fF)
+   * - IR drop
+     - 2.19% on ``VSS`` at a clock feeder in the channel west of the tile array
+       (at most 2%)
+   * - Power
+     - the idle and quarter-load ratios read 15.5% and 40.6% (at most 15% and 40%)
+   * - Not run
+     - DRC and routing at the top, the release run and the hand-off views

@@ -546,11 +546,12 @@ Latest tile register                   570 ps      595 ps less 25 ps for extract
 
 A trunk on M6 and M7 at twice the width, with a BUFx24 every 150 to 200 um, reaches
 about 36 ps per 100 um at SS (220 to 230 ps to the last pin in an unloaded model of
-the design review). The top's tree of this plan does not reach that yet: on the
-placement estimate its last tile pin comes at 410 to 427 ps, so the latest tile
-register is about 700 ps. The gap is in the trunk, whose estimate is 45 to 53 ps per
-100 um with the load of its taps on M5 to M7, and in the tile tree, which has two
-levels of clock gates below its pin. Both stay open items.
+the design review). The top's tree of this plan does not reach that yet: with the
+tile trunk (see Structure) its last tile pin comes at 347 ps on the placement
+estimate of a tree-stage trial, so the latest tile register is about 611 ps there.
+The gap is in the trunk, whose estimate is 37 to 40 ps per 100 um on its own line on
+M5 to M7, and in the tile tree, which has two levels of clock gates below its pin.
+Both stay open items.
 
 The window of 100 ps is anchored on the latest leaf that no delay can move, the
 later of the last tile column and the top's own late end (its registers' 98th
@@ -653,18 +654,29 @@ Spine step, wire model  Last tile pin, placement estimate      Run
 150 um, M5 to M7        427 ps (symmetric tile tree)           runs/16, trial g
 ======================  =====================================  ================
 
-From the spine buffer at the array's centre (the hub) a symmetric tree of three levels
-feeds the twelve tile pins: one root, a node in each half of the array and a node at
-each column. Each column node drives one buffer for the two lower pins beside the
+The tile pins hang on a trunk of their own: a second line of BUFx24, one every 150
+um, from the clock pin beside the spine to the point where the channel between tile
+rows 0 and 1 crosses the channel between the middle columns (the hub). On runs/25's
+routes, where the tile tree hung on the spine, the spine buffer ahead of its root
+drove 21 loads (the delay chains of the ribs, feeders and port branches) and took
+89 ps, and the root's input came at 269 ps at SS; on its own trunk the root's input
+comes at 181 ps on the placement estimate of a tree-stage trial. From the hub a
+symmetric tree of three levels feeds the twelve tile pins: one root, a node in each
+half of the array and a node at each column. Each column node drives one buffer for the two lower pins beside the
 channel and one at the upper pin over row 1. The chains link neighbouring tiles of a
 row, so the columns must arrive together, and the symmetry gives that at every corner
 without padding. Columns tapped off the spine directly and matched by delay buffers
 would come apart by up to 30 ps at FF.
 
 The stream port registers (140 of them) are found by tracing from the stream ports,
-and the clock gates and cluster buffers that drive them hang on one matched pair of
-branches from a node on the spine at the middle of the die, with a buffer every spine
-step on each branch.
+and the clock gates and cluster buffers that drive them, through a further clock gate
+too, hang on one matched pair of branches from a node on the spine at the middle of
+the die, with a buffer every spine step on each branch. The ungated port registers
+are clustered apart from the other registers, so that their cluster buffers carry
+nothing else and the balance can move them alone. A gate with a gate between it and
+its port registers (the ingest's beat gate, ahead of the sample capture gates) hangs
+on its branch two buffers before the end, because through two gates its registers
+came 89 ps after a cluster's on the branch's end (tree-stage trial).
 
 The top's other registers hang on the spine through regions. Every clock gate is first
 split into copies of at most 24 registers within 30 um, each an ICGx8DC when it drives
@@ -680,8 +692,22 @@ After the builder, ``clock_balance.tcl`` lines up the leaves. A leaf is the cell
 drives register clock pins, and a tile column counts with its pins plus the tile's own
 insertion delay (264 ps on average). Every leaf earlier than the target takes delay
 buffers, first at the highest node of the tree that all leaves below it share, then at
-each leaf for what remains. The tile tree takes its delay at its root only. The port
-registers' leaves then take delay up to the latest of them (review finding R9). The
+each leaf for what remains, in up to three rounds on fresh arrivals: a chain ahead of
+a gate copy takes the copy's clock-pin load off the gate above, and sixteen chains
+under one gate made it faster by about what they gave, so its copies stayed 60 ps
+before the target after one round (tree-stage trial). The tile tree takes its delay
+at its root only, and the tiles are brought to the window's late end, 50 ps after the
+target, where the paths between them and the top were timed when their own late
+column set the window. A region feeder takes no delay where another feeder follows
+it, so a region's delay stands at its feeder's far end, by the region, and not at
+the rib (runs/25's highest ``VSS`` drop was at a rib buffer with ten feeders and
+their chains in the 12 um channel beside the tile array). The port registers'
+leaves then take delay up to 10 ps before the mean arrival of the top's registers
+(review finding R9): their branches are mostly wire and BUFx24, which keep more of
+their delay at FF than the chains of the other leaves, and in runs/25 the
+branch-fed port registers came 37 ps after the mean at SS and 58 ps after it at FF.
+Padding them to the latest port leaf, as before, had put them 39.1, 52.2 and
+60.5 ps after the reference at SS, TT and FF (runs/25). The
 SRAM clock pins, which were taken off the net before the builder, get a buffer each,
 40 ps ahead of the mean arrival of their unit's registers. Each scan chain of the top's
 own flops is then reordered leaf by leaf (``scan_reorder.tcl``).
@@ -689,8 +715,10 @@ own flops is then reordered leaf by leaf (``scan_reorder.tcl``).
 On the global routes (``clock_rebalance.tcl``) the leaves are balanced again in the same
 way. Each SRAM is then given a lead from its own setup slacks: a clock earlier by d
 takes d from its input side and gives it to its output side, so the lead moves by half
-the difference, between 30 and 150 ps. A lead of 150 ps for all SRAMs had cost the bank
-SRAMs' inputs up to 171 ps of setup (runs/15). The fakeram views ask for 50 ps of hold
+the difference, between 30 and 90 ps. A lead of 150 ps for all SRAMs had cost the bank
+SRAMs' inputs up to 171 ps of setup (runs/15), and the earliest SRAM sets the early
+end of the block's skew: in runs/25 a context memory's lead of 106 ps put it 74 ps
+before the mean of the top's registers. The leaf round runs twice here. The fakeram views ask for 50 ps of hold
 at every input at every corner, which the least lead meets only in part at FF, so hold
 repair takes the rest at the pins.
 
@@ -707,7 +735,8 @@ Balancing the port registers to their own mean had put the ingest registers 49.5
 after the reference (runs/19). Slew, capacitance, setup and hold are then repaired on
 the same parasitics, with the new nets estimated from their placement, and an
 endpoint still short of hold takes a delay cell at its data pin where its setup
-slack allows. Only the nets that the repair touched get new global routes, routed
+slack allows, and slew and capacitance are repaired once more after the timing
+repairs, whose resizing and hold cells change loads after the first pass. Only the nets that the repair touched get new global routes, routed
 against the wires of every other net while those are still in place, and every other
 net keeps its first guide (a global route of the whole block gave every net a new
 guide, runs/21; the incremental router, which saw none of the other nets, put the

@@ -1,0 +1,118 @@
+Top clock tree with a tile trunk, port registers at the mean, and repeated leaf rounds
+====================================================================================
+
+The layout of runs/25 ended worse than runs/20 on the port registers' window at TT
+and FF, the static ``VSS`` drop, hold at FF, the flat insertion delay and skew, the
+port spread at FF and one capacitance pin. This run changes the top's tree and its
+balance (a004f8a) and lays the top out again from its tree stage, on runs/25's
+placement (RTL of 06a251b; the tile and the stages up to placement are unchanged and
+were not run again).
+
+Diagnosis on runs/25's routed top
+---------------------------------
+
+Arrivals were read in an ORFS session of the top on ``6_final.odb`` with its SPEF
+(late arrival at SS with the SDC's 5% derate; early arrival, which is the FF corner's),
+stage by stage up the tree (scratch scripts, not kept).
+
+Tile pins. The tile root hung on the spine buffer nearest the hub, ``clk_spine_4``:
+
+==========================  =============  ====================================
+Stage, input at SS          Arrival        Load of the stage
+==========================  =============  ====================================
+``clk_spine_3``             122.4 ps       3 loads, 152 um
+``clk_spine_4``             211.0 ps       21 loads (delay chains), 168 um
+``clk_tile_root_6``         269.3 ps       17 loads, 190 um
+``clk_tiles_half_*``        320 to 323 ps
+``clk_tiles_column_*``      363 to 366 ps
+upper pin buffers           426 to 430 ps  114 um from the column node
+tile pins                   426 to 481 ps  lower 426 to 431, upper 464 to 481
+==========================  =============  ====================================
+
+A spine step with one load takes 57 ps; the step ahead of the root took 89 ps for
+the delay chains of the ribs, feeders and port branches that hang on it. The latest
+tile register (flat, SS) is the upper pin plus the tile's own tree, 717.7 ps.
+
+Port registers. Against the mean late arrival of the top's registers (667.3 ps in
+this session), the port registers' leaves read:
+
+================================================  ==========  ==========
+Leaves                                            SS          FF
+================================================  ==========  ==========
+``_90944_``, ``_90945_`` and copies (sample       +19 to +24  +3 to +5
+capture gates below ``u_ingest.u_beat_gate``)
+cluster buffers and ``u_port_gate`` copies on     +23 to +38  +46 to +58
+the port branches
+================================================  ==========  ==========
+
+``u_ingest.u_beat_gate`` drives the capture gates of 64 port registers but was not
+taken for a port head, since only its gates' registers are port registers; it hung
+on a west region tree with 3 to 5 delay cells above it (which shrink at FF), while
+the other port leaves hang on the branches, which are mostly wire and BUFx24. The
+branch-fed leaves came 37 ps after the mean at SS and 58 ps after it at FF, and the
+port round had padded every port leaf to the latest one.
+
+``VSS`` drop. The worst nodes (sign-off's ``VSS.voltage.csv``) lie on one M1 row at
+(145, 174.4) in the 12 um channel between the west macro column and tile 4:
+``clk_feed_82`` 15.3 mV, ``clk_rib_56`` 15.2 mV, ``clk_feed_70`` 14.2 mV,
+``clk_feed_80`` and ``clk_feed_74`` 12.4 mV. Ten feeders hang on ``clk_rib_56`` there,
+each with its delay chain at its own input; the next spot is ``clk_rib_30`` (12.1 mV)
+in the same channel.
+
+Skew. The block's earliest clock pin was the context memory
+``u_scheduler.g_memory[3]`` (lead 105.9 ps from its slacks on the global routes, 583.4
+ps late arrival against 624.2 ps for the earliest register), and the latest the
+upper tile registers. Some leaves also stayed well before the balance target: see
+the second trial.
+
+Tree-stage trials
+-----------------
+
+Each trial ran the tree stage (``do-cts``, 14 threads) on runs/25's ``3_place.odb`` in a
+scratch build folder; the figures are the stage's log and a scratch read of
+``4_cts.odb`` (placement estimates, SS late and FF early arrivals; tile registers as
+pin plus 264 ps at SS).
+
+1. Tile trunk, port clusters and heads through gates, port round to the mean, each
+   feeder's first buffer 15 um along its path: the top's late end (98th percentile)
+   came 30 ps later, at 627.2 ps, because the east rib, which feeds up to 19 feeders,
+   drove 15 um more wire for each. The feeders' offset was dropped. The run also
+   stopped on a Tcl variable that the flow's sourcing kept local.
+2. As 1 without the offset, with a region's delay moved to its feeder's far end:
+   the first form of that rule was read while delay cells went in, so a feeder hidden
+   behind a new chain took the delay again (leaves up to 864 ps); it was stopped. With
+   the set of feeders taken before any insertion: target 562.6 ps (runs/25: 630.9 ps),
+   last tile column 611.3 ps. The sample capture gates, now on the west branch's end
+   through the beat gate, came 57 ps after the mean. And 96 leaves stayed 40 to 60 ps
+   before the target: the 16 gate copies below ``u_scheduler.u_return.u_entry_gate``
+   each took a chain of 3 steps, whose small input took the copies' clock-pin load
+   off the gate above, which then came about as much earlier as the chains gave.
+3. As 2 with the leaf round repeated on fresh arrivals (780, 378 and 12 early leaves
+   in its three passes), the beat gate one buffer before the branch's end and the
+   SRAM lead at most 90 ps (which acts on the global routes only):
+
+=========================================  ================  ================
+Tree stage (placement estimates)           runs/25           trial 3
+=========================================  ================  ================
+balance target                             630.9 ps          561.3 ps
+tile registers (pins plus 264 ps)          660.8 to 678.1    594.0 to 611.3
+top registers, SS late: first, median,     566.2, 635.6,     547.1, 568.8,
+98th percentile, last                      661.5, 692.7      602.8, 638.8
+skew over every clk pin, SS / FF           126.5 / 128.3     122.7 / 106.7
+port registers from the mean, SS           +13.2 to +34.9    -23.9 to +26.2
+port registers from the mean, FF           +3.5 to +48.6     +12.8 to +27.5
+delay cells                                2,309             2,231
+hold buffers (5 ps margin at FF)           4,398             3,320
+=========================================  ================  ================
+
+In trial 3 the capture gates' registers, one buffer before the branch's end, still
+came at +24 to +26 ps at both corners against -12 to -24 ps at SS for the other port
+leaves, so the run hangs the beat gate two buffers before the end; an earlier head
+only takes more delay in the port round. The FF figures of tile registers take the
+tile's own tree at 0.6 of its SS delay, which is a guess; flat timing reads them
+from the tile's extracted routes.
+
+Run
+---
+
+``make flow-tcb_top-route`` started at 08:07 with a004f8a (14 threads).
