@@ -115,4 +115,62 @@ from the tile's extracted routes.
 Run
 ---
 
-``make flow-tcb_top-route`` started at 08:07 with a004f8a (14 threads).
+``make flow-tcb_top-route`` started at 08:07 with a004f8a (14 threads), on runs/25's
+placement (its stamps were kept). The tree stage ended at 08:19, the global route
+stage at 10:29.
+
+Tree stage (log of ``4_1_cts``, ``scripts/clock_power.tcl`` and a scratch read of
+``4_cts.odb``, placement estimates):
+
+======================================  ======================  ======================
+Tree stage                              runs/25                 this run
+======================================  ======================  ======================
+last tile column, top's late end        680.9, 597.5 ps         611.3, 605.4 ps
+balance target                          630.9 ps                561.3 ps
+leaves after balance                    554.9 to 677.5 ps       546.2 to 638.8 ps
+                                        (median 622.8)          (median 561.8)
+port leaves                             15, latest 646.9 ps     15, 545.6 to 600.9 ps;
+                                                                mean 564.9, target
+                                                                554.9 ps
+port registers from the mean, SS / FF   +13 to +35 / +4 to +49  -24 to +30 / +13 to +32
+skew over every clk pin, SS / FF        126.5 / 128.3 ps        122.7 / 105.0 ps
+delay cells                             2,309                   2,228
+hold buffers (5 ps margin at FF)        4,398                   3,318
+clock cells above the gates             11.08 mW                11.13 mW
+======================================  ======================  ======================
+
+The beat gate, two buffers before the west branch's end, hangs on a net that runs
+150 um on to the next branch buffer and so gains little: its capture gates' registers
+still come 27 to 29 ps after the mean at SS and 24 to 26 ps at FF, against -24 to
+-4 ps (SS) and +13 to +32 ps (FF) for the other port registers. The repair stage's
+port balance, which adds delay at early port leaves on both corners' arrivals, is
+what is left to close that gap. The repeated leaf rounds took the early leaves up
+(first register 547 ps against 501 ps in trial 2), and their chains spent what the
+lower target saved, so the clock cells' power is unchanged.
+
+Global route stage (logs of ``5_1_grt``, ``5_1_grt_repair``, ``5_1_grt_hold``):
+
+======================================  ======================  ======================
+Global route stage                      runs/25                 this run
+======================================  ======================  ======================
+last tile column on the global routes   716.2 ps                644.5 ps
+rebalance target                        666.2 ps                594.5 ps
+leaves after the rebalance              653.3 to 716.2 ps       576.5 to 647.7 ps
+rebalance delay cells                   928                     719 (53 shared, 620
+                                                                and 43 in the two
+                                                                leaf rounds, 3 ports)
+SRAM leads                              30 to 105.9 ps          30 to 90 ps
+                                                                (``g_memory[3]`` at
+                                                                the most)
+overflow                                0                       0
+setup (flow's constraints, SS)          -141.3 ps               -149.3 ps
+hold (FF), hold buffers                 -1.0 ps, 14,109         +5.9 ps, 13,716
+======================================  ======================  ======================
+
+The stage's logs give slack figures only, and this run's worst setup path was not
+read; runs/25's was at ``scan_out``, which the flow's constraints leave free of the
+shift mode's bounds and sign-off times in that mode only. The second leaf round of the
+rebalance found leaves that the first had left early and put in 43 cells (the
+counts in the log are running totals).
+
+The detailed route (``5_2_route``) started at 10:29.

@@ -75,6 +75,8 @@ guides (25)        global route        -141.3    -709      -1.0          0      
 guides (25)        detailed route      --        --        --            0         1    15 passes, 59 min, 14 threads
 guides (25)        repair stage        --        --        --            5         1    2,990 nets routed against the others
 guides (25)        GDS, s/o w/o DRC    -41.8     -152      -8.8          5         1    SRAM write data; hold at skid_valid
+tile trunk (26)    clock tree          --        --        --            --        --   a004f8a, target 561.3 ps; 3,318 hold buffers
+tile trunk (26)    global route        -149.3    -835      +5.9          0         --   719 rebalance cells; 13,716 hold buffers
 =================  ==================  ========  ========  ============  ========  ===  =========================
 
 Setup figures are at SS with the 5% derates and 30 ps of uncertainty. Before the

@@ -22,6 +22,16 @@ of the implementation runs.
 Figures below are of runs/25: both levels built from an empty build folder with the
 RTL of 06a251b and the flow of 1de6a5e. The run record is runs/25_repair_guides.rst.
 
+The flow at this commit differs from 1de6a5e in the top's clock tree and repair stage
+(a004f8a: a trunk of its own for the tile pins, port registers in clusters of their
+own and balanced to 10 ps before the registers' mean, leaf rounds repeated on fresh
+arrivals, region delay at the feeders' far end, SRAM lead at most 90 ps, and slew and
+capacitance repaired again after the timing repairs). Its layout (runs/26,
+runs/26_tile_trunk.rst) has reached the global route: tile column 644.5 ps against
+716.2 ps on the global routes, no overflow, hold +5.9 ps at FF in the flow's view.
+Its detailed route, repair stage, finish and sign-off have not run, so none of the
+figures below is of it yet.
+
 The tile is signed off: `signoff run signoff/tcb_tile.toml` gives `SIGNOFF PASS
 tcb_tile: 27 passed` (setup +2.6 ps, hold +4.5 ps at 888.9 ps, 11.126 mW), the same
 verdict and figures as runs/16, runs/18 and runs/24; `--release` gave `SIGNOFF PASS`
@@ -45,8 +55,11 @@ gate-level simulation) and is open on four:
   `u_ingest.row_write` latest; 48 and 76 of 140 port registers over;
 - ir: static VSS drop 2.187% against 2%, 15.3 mV at the clock feeder `clk_feed_82`.
 
-DRC and routing were not run on this layout: DRC alone had run for over 2.5 hours
-at the top without ending (runs/19). The project's flat timing and power ratios on it:
+DRC and routing were not run to the end on this layout. `signoff`'s DRC cuts the
+top into 448 windows of 13 to 20 minutes each on this machine (6 windows in 48
+minutes at `-j 2`, runs/26), more than a session can hold, so it stands in
+`signoff/pending` as a `tool:` row, with the detailed router's own check (one mark)
+standing in; the routing check's strips took 15 to 20 minutes each. The project's flat timing and power ratios on it:
 
 - flat timing (`scripts/flat_timing.py`, both netlists with their SPEF): functional
   mode setup -41.8 ps at SS, hold +11.4 ps at SS and -4.5 ps at FF; tile registers
