@@ -173,4 +173,7 @@ shift mode's bounds and sign-off times in that mode only. The second leaf round 
 rebalance found leaves that the first had left early and put in 43 cells (the
 counts in the log are running totals).
 
-The detailed route (``5_2_route``) started at 10:29.
+The detailed route (``5_2_route``, 14 threads) started at 10:29 and the route stage
+ended at 11:50: 29,776 and 4,107 violations after the first two passes and one mark
+at the end (runs/25: 30,832, 4,107 and one mark). The repair stage, finish and
+sign-off have not run on this layout yet.

@@ -77,6 +77,7 @@ guides (25)        repair stage        --        --        --            5      
 guides (25)        GDS, s/o w/o DRC    -41.8     -152      -8.8          5         1    SRAM write data; hold at skid_valid
 tile trunk (26)    clock tree          --        --        --            --        --   a004f8a, target 561.3 ps; 3,318 hold buffers
 tile trunk (26)    global route        -149.3    -835      +5.9          0         --   719 rebalance cells; 13,716 hold buffers
+tile trunk (26)    detailed route      --        --        --            0         1    route stage 10:29 to 11:50, 14 threads
 =================  ==================  ========  ========  ============  ========  ===  =========================
 
 Setup figures are at SS with the 5% derates and 30 ps of uncertainty. Before the

@@ -27,9 +27,9 @@ The flow at this commit differs from 1de6a5e in the top's clock tree and repair 
 own and balanced to 10 ps before the registers' mean, leaf rounds repeated on fresh
 arrivals, region delay at the feeders' far end, SRAM lead at most 90 ps, and slew and
 capacitance repaired again after the timing repairs). Its layout (runs/26,
-runs/26_tile_trunk.rst) has reached the global route: tile column 644.5 ps against
+runs/26_tile_trunk.rst) has reached the detailed route (one router mark): tile column 644.5 ps against
 716.2 ps on the global routes, no overflow, hold +5.9 ps at FF in the flow's view.
-Its detailed route, repair stage, finish and sign-off have not run, so none of the
+Its repair stage, finish and sign-off have not run, so none of the
 figures below is of it yet.
 
 The tile is signed off: `signoff run signoff/tcb_tile.toml` gives `SIGNOFF PASS
