@@ -177,3 +177,76 @@ The detailed route (``5_2_route``, 14 threads) started at 10:29 and the route st
 ended at 11:50: 29,776 and 4,107 violations after the first two passes and one mark
 at the end (runs/25: 30,832, 4,107 and one mark). The repair stage, finish and
 sign-off have not run on this layout yet.
+
+Rebuilt from an empty build folder
+----------------------------------
+
+The build folder that held this run's databases was lost with its machine. Both
+levels were built again from the committed files of bf45a9a (flow of a004f8a for the
+top, RTL of 06a251b), the tile with 8 threads and the top with 14, as before:
+
+==============================  ==============================================
+Stage                           Ended
+==============================  ==============================================
+tile, synthesis to its views    23:12 (52 minutes)
+tile sign-off (``-j 4``)        ``SIGNOFF PASS tcb_tile: 28 passed`` (setup
+                                +2.632 ps, hold +4.456 ps, 11.126 mW, 25,429
+                                synthesized cells), the figures of runs/16 to
+                                runs/25
+top synthesis, floorplan        23:14, 23:16
+top placement                   23:33
+top tree stage                  23:42
+top global route stage          01:07 (hold repair 41 minutes)
+top detailed route              02:04
+==============================  ==============================================
+
+Every figure of the tree and global route stages given above came out the same:
+target 561.3 ps, leaves 546.2 to 638.8 ps (median 561.8), port leaves 545.6 to 600.9
+ps, 2,228 delay cells; on the global routes tile column 644.5 ps, rebalance target
+594.5 ps, 1,684,719 um of wire, 13,716 hold buffers, setup -149.31 ps and hold +5.94
+ps in the flow's view. The detailed route again went 29,776 violations after its
+first pass to one mark. The top's stages up to detailed routing took 2 h 52 min here,
+against about 3 h 10 min on the earlier machine.
+
+Port registers, tree stage against detailed routes
+--------------------------------------------------
+
+The repair stage measures the port registers against the reference of the SDC's port
+budgets (``eco_port_arrivals.tcl``: the middle of the early and late arrival, one
+corner a session, against the mean over the 11,533 register and gate clock pins of
+``clk``). The same measure was taken on ``4_cts.odb`` with placement estimates (a
+scratch script of the same rules):
+
+=========================================  ==================  ==================
+Port registers from the reference          tree stage          detailed routes
+=========================================  ==================  ==================
+SS: first to last (reference)              -18.1 to +22.4      +10.6 to +38.3
+                                           (531.9 ps)          (566.9 ps)
+FF: first to last (reference)              +13.4 to +31.8      +39.3 to +63.3
+                                           (355.3 ps)          (386.3 ps)
+=========================================  ==================  ==================
+
+By leaf on the detailed routes (SS / FF, ps from the reference):
+
+===================================================  =====  ==================  ==================
+Leaf                                                 Regs   SS                  FF
+===================================================  =====  ==================  ==================
+``u_result_stream.u_port_gate.u_icg_copy1`` to 3     50     +10.6 to +14.2      +39.3 to +43.2
+``u_result_stream.u_port_gate.u_icg``                16     +34.3 to +35.3      +52.0 to +53.1
+cluster buffers ``clk_cluster_1`` to 5               10     +25.8 to +35.5      +50.5 to +63.3
+sample capture gates below ``u_ingest.u_beat_gate``  64     +30.5 to +38.3      +40.8 to +50.0
+===================================================  =====  ==================  ==================
+
+So on the routes every port leaf came 25 to 30 ps later against the reference than
+the tree stage had estimated, and the branch-fed leaves (clusters, port gates) gain
+another 25 to 28 ps from SS to FF, against about 10 ps for the capture gates below the
+beat gate: the port branches are BUFx24 every 150 um on M5 to M7, whose wire delay
+does not shrink at FF, while the reference is mostly delay chains, which do. At SS
+the port registers stay within 44.4 ps of the reference; at FF none of them is within
+39 ps of it. The beat gate's registers, which the tree-stage estimate had put last,
+are no longer the latest at FF.
+
+A tree-stage trial that hung the beat gate on the west branch's first buffer instead
+of two before its end (scratch, 6 threads, on this placement) moved its capture
+gates' registers by 1 to 2 ps: the branch's early buffers are spaced by wire, and
+the gates' own two levels are what keeps those registers late.

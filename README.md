@@ -29,12 +29,16 @@ arrivals, region delay at the feeders' far end, SRAM lead at most 90 ps, and sle
 capacitance repaired again after the timing repairs). Its layout (runs/26,
 runs/26_tile_trunk.rst) has reached the detailed route (one router mark): tile column 644.5 ps against
 716.2 ps on the global routes, no overflow, hold +5.9 ps at FF in the flow's view.
-Its repair stage, finish and sign-off have not run, so none of the
-figures below is of it yet.
+Rebuilt from an empty build folder, it repeated every one of those figures. On its
+detailed routes the repair stage measured the port registers at +10.6 to +38.3 ps from
+the clock reference at SS and +39.3 to +63.3 ps at FF (at most 44.4), 25 to 30 ps
+later than the tree stage had estimated. Its repair stage, finish and sign-off had not
+ended at this commit, so none of the figures below is of it yet.
 
 The tile is signed off: `signoff run signoff/tcb_tile.toml` gives `SIGNOFF PASS
-tcb_tile: 27 passed` (setup +2.6 ps, hold +4.5 ps at 888.9 ps, 11.126 mW), the same
-verdict and figures as runs/16, runs/18 and runs/24; `--release` gave `SIGNOFF PASS`
+tcb_tile: 28 passed` (setup +2.6 ps, hold +4.5 ps at 888.9 ps, 11.126 mW) on the tile
+rebuilt from an empty build folder at bf45a9a (runs/26_tile_trunk.rst), the same
+figures as runs/16, runs/18, runs/24 and runs/25 (27 checks then); `--release` gave `SIGNOFF PASS`
 on runs/18's build (runs/19).
 
 The top is not signed off. It is routed and repaired on its extracted routes (the
