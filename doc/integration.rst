@@ -12,7 +12,7 @@ corner. The ports and registers are specified in the interface specification and
 design in the design plan.
 
 The block is not signed off. The figures below are those of the top's layout of
-runs/25 (RTL of 06a251b, flow of 1de6a5e, after its repair stage) and of the
+runs/26 (RTL of 06a251b, flow of a004f8a, after its repair stage) and of the
 signed-off tile of the same run, and the open items are listed at the end.
 
 Outline and pins
@@ -68,36 +68,37 @@ clock in the top at every corner, with the tiles and the SRAMs left out. The chi
 registers on those paths should be clocked with the reference's latency more than the
 block's ``clk`` pin. Sign-off lets each port register lie up to 5% of the period
 (44.4 ps) from the reference, about a tenth of the 355 ps and 445 ps budgets. On the
-layout of runs/25 (sign-off's clock check, extracted routes, tiles as their Liberty
+layout of runs/26 (sign-off's clock check, extracted routes, tiles as their Liberty
 views), the mean to which the reference register lies nearest, and the port register
 farthest from it, read:
 
 ========================================  ========  ========  ========
 ``clk`` pin to                            SS        TT        FF
 ========================================  ========  ========  ========
-mean over the top's registers             621.0 ps  488.0 ps  415.8 ps
-port register farthest from it            +39.1 ps  +52.2 ps  +60.5 ps
+mean over the top's registers             564.6 ps  448.0 ps  384.4 ps
+port register farthest from it            +39.2 ps  +47.3 ps  +55.6 ps
 (at most 44.4 ps)                         (passes)  (fails)   (fails)
 ========================================  ========  ========  ========
 
-For ``pclk`` the mean reads 107.6, 80.0 and 64.8 ps, and every APB port register lies
-within 21.6 ps of it. The port registers come late at TT and FF (``u_ingest.row_write``
-latest), which is open (see the end). The table below gives the latencies of the same
+For ``pclk`` the mean reads 106.0, 78.7 and 63.8 ps, and every APB port register lies
+within 21.9 ps of it. The port registers come late at TT and FF
+(``u_ingest.row_write_data[33]`` latest at TT, ``u_ingest.write_half_full`` at FF),
+which is open (see the end). The table below gives the latencies of the same
 layout on the flat block (``scripts/flat_timing.py``, extracted routes of both
 levels), where a register's figure is midway between its early and its late arrival.
 
 ========================================  ========  ========  ================
 ``clk`` pin to                            SS        FF        Specification
 ========================================  ========  ========  ================
-port registers, mean                      649.3 ps  445.5 ps
-port register farthest from the mean      10.9 ps   30.8 ps   at most 25 ps
-latest tile register                      717.7 ps  534.0 ps  at most 595 ps
-latest tile register, late arrival        764.5 ps  568.1 ps
-skew over every ``clk`` register          170.8 ps  195.9 ps  at most 100 ps
+port registers, mean                      589.9 ps  429.4 ps
+port register farthest from the mean      17.2 ps   10.6 ps   at most 25 ps
+latest tile register                      642.8 ps  472.4 ps  at most 595 ps
+latest tile register, late arrival        683.4 ps  501.4 ps
+skew over every ``clk`` register          142.8 ps  163.5 ps  at most 100 ps
 ========================================  ========  ========  ================
 
 These latencies miss the specification's limits and belong to the clock tree of
-runs/25. They will change with the next tree, and the chip's clock budget should be
+runs/26. They will change with the next tree, and the chip's clock budget should be
 taken from the views of the layout that is handed over.
 
 Port budgets
@@ -178,7 +179,8 @@ Scan
 Scan is full and every clock gate takes ``scan_en`` on its test enable, so all flops
 shift. ``scan_in[k]`` and ``scan_out[k]`` are the ends of chain ``k``. In scan shift
 ``scan_en`` is 1, both clocks run at 200 MHz and both resets are held high, because the
-reset synchronizers' flops sit in the chains. The chain lengths are those of runs/25.
+reset synchronizers' flops sit in the chains. The chain lengths were counted on runs/25, whose placement stage runs/26 repeats;
+they were not counted again on runs/26.
 
 =====  ========  =========================================  =========================
 Chain  Clock     Through                                    Flops
@@ -226,8 +228,8 @@ the bumps is outside it.
 =====  =====  =================================================  ========
 Level  Share  Measured                                           Run
 =====  =====  =================================================  ========
-tile   1%     0.60% on each rail, fed at its M6 strap pins       runs/25
-top    2%     2.19% on ``VSS`` (15.3 mV), 1.60% on ``VDD`` (11.2 runs/25
+tile   1%     0.60% on each rail, fed at its M6 strap pins       runs/26
+top    2%     1.87% on ``VSS`` (13.1 mV), 1.64% on ``VDD`` (11.5 runs/26
               mV)
 =====  =====  =================================================  ========
 
@@ -284,32 +286,30 @@ macros are estimates.
 Open items
 ----------
 
-The top's sign-off on runs/25 ran every group but DRC and routing and ends in
-``SIGNOFF PARTIAL``. What is open stands in ``signoff/pending`` with its figure:
+The top's sign-off on runs/26 ran every group but DRC and routing; it ends in
+``SIGNOFF FAIL`` only on the IR drop's pending row, which now passes and has been
+removed. What is open stands in ``signoff/pending`` with its figure:
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
    * - Item
-     - Figure (runs/25)
+     - Figure (runs/26)
    * - Setup and hold
-     - setup -41.8 ps at SS on 20 SRAM write-data pins of the accumulator banks (the
-       SRAM views are typical only, so these are estimates); hold -8.8 ps at FF on 3
-       endpoints, from ``m_axis_tready`` to ``u_result_stream.skid_valid``
+     - setup -28.6 ps at SS on 34 endpoints, clock-gate enables of the slot bits
+       (worst from ``u_regs.register_write_data[25]``); hold -5.4 ps at FF on 1
+       endpoint, from ``m_axis_tready`` to ``u_result_stream.skid_valid``
    * - Clock tree
-     - port registers up to 52.2 ps (TT) and 60.5 ps (FF) from the reference, against
-       44.4 ps; SS passes at 39.1 ps
+     - port registers up to 47.3 ps (TT) and 55.6 ps (FF) from the reference, against
+       44.4 ps; SS passes at 39.2 ps
    * - Flat timing
      - the insertion delay, skew and port spread in the table above, and on the flat
-       block setup -41.8 ps at SS and hold -4.5 ps at FF in both modes
+       block setup -28.6 ps at SS and hold -0.7 ps at FF in both modes
    * - Electrical
-     - slew over the limit on 501 pins at SS (worst 1.269 ns, on the record bus) and
-       capacitance on 1 pin (24.4 fF against 23.0 fF)
-   * - IR drop
-     - 2.19% on ``VSS`` at a clock feeder in the channel west of the tile array
-       (at most 2%)
+     - slew over the limit on 495 pins at SS (worst 1.169 ns, on the record bus); no
+       capacitance pin
    * - Power
-     - the idle and quarter-load ratios read 15.5% and 40.6% (at most 15% and 40%)
+     - the idle and quarter-load ratios read 15.4% and 40.5% (at most 15% and 40%)
    * - Not run
      - DRC and routing at the top, the release run and the hand-off views

@@ -250,3 +250,87 @@ A tree-stage trial that hung the beat gate on the west branch's first buffer ins
 of two before its end (scratch, 6 threads, on this placement) moved its capture
 gates' registers by 1 to 2 ps: the branch's early buffers are spaced by wire, and
 the gates' own two levels are what keeps those registers late.
+
+Two more tree-stage trials on this placement (scratch copies of the flow, 2 threads,
+same measure as above; not part of the flow at this commit):
+
+========================================  ===================  ===================  ===================
+Port registers from the reference         this run             A: port branches     B: a port trunk of
+(placement estimates)                                          buffered every       its own from the
+                                                               100 um (150)         clock port
+========================================  ===================  ===================  ===================
+SS, first to last                         -18.1 to +22.4       -13.2 to +30.2       -7.6 to +3.3
+FF, first to last                         +13.4 to +31.8       +18.3 to +35.2       +9.6 to +31.8
+FF less SS, branch-fed leaves             +30 to +39           +22 to +36           +20 to +31
+FF less SS, capture gates                 +7 to +8             +4 to +5             +16 to +17
+port leaves before the port round (SS,    545.6 to 600.9 ps    532.9 to 609.2 ps    539.6 to 576.7 ps
+balance's own measure)
+========================================  ===================  ===================  ===================
+
+A shorter step made the branches slower (more BUFx24 stages) and was dropped. A
+trunk of its own for the port node, beside the tile trunk, took 24 ps off the latest
+port leaf and brought every port leaf within 11 ps at SS, but left the FF end where
+it was: the branch-fed leaves still gain 20 to 31 ps from SS to FF. On the routes
+every leaf came another 25 to 30 ps late at both corners, so trial B would still
+miss 44.4 ps at FF by about 15 ps. What is left for the port registers is either to
+stand them well before the reference at SS, which needs the port leaves' own
+arrival some 30 ps earlier than trial B gives (a faster port trunk and branches:
+wider clock wires there would cut both their delay and their FF gain), or to make
+their clock path of the same mix of cells and wire as the rest of the block.
+
+Repair stage, finish and sign-off
+---------------------------------
+
+The repair stage ran from 02:04 to 03:13 (``make flow-tcb_top-finish``, 14 threads)
+and the finish stage ended at 03:26. Its port balance found 11 tree delay buffers
+with only port registers behind them and took one out (``clk_balance_364``, ahead of
+4 port leaves), for 53.2 ps from the reference at the worst corner in its own view
+(63.3 ps before); no port leaf was early enough to take delay. Its hold round found
+no endpoint under 5 ps. Slew repair inserted 826 buffers and the timing repair 424
+hold buffers; the 2,903 touched nets were routed again with no overflow (217,183 um
+on their global routes), and the detailed route (52 minutes) ended with one router
+mark, 1,045,789 vias.
+
+.. image:: 26_top_routed.png
+
+``signoff run signoff/tcb_top.toml -j 6 --only`` every group but DRC and routing
+(03:27 to 04:06) ends ``SIGNOFF FAIL tcb_top (not signed off): 17 passed; failed: ir;
+open: slack, clocks, electrical``. ``ir`` fails only on its pending row, since both
+drops now pass, so the row is removed. ``scripts/flat_timing.py`` and
+``scripts/power_ratio.py`` ran on its outputs after it.
+
+=========================================  ================  ================  ================
+Item                                       runs/20           runs/25           this run
+=========================================  ================  ================  ================
+setup at SS (sign-off)                     -52.3 ps          -41.8 ps          -28.6 ps, 34
+                                                                               endpoints, TNS
+                                                                               -405.9 ps
+hold at FF (sign-off, tiles as views)      +3.0 ps           -8.8 ps, 3        -5.4 ps, 1
+                                                             endpoints         endpoint
+port registers from the reference,         17.5 / 31.6 /     39.1 / 52.2 /     39.2 / 47.3 /
+SS / TT / FF (at most 44.4)                40.5 ps           60.5 ps           55.6 ps
+static drop, VSS / VDD (at most 2%)        1.93% / 1.71%     2.187% / 1.60%    1.871% / 1.641%
+slew pins at SS                            745               501               495
+capacitance pins                           0                 1                 0
+flat hold at FF                            -1.4 ps           -4.5 ps           -0.7 ps
+flat insertion to tile registers, SS       678.5 ps          717.7 ps          642.8 ps
+flat block skew, SS / FF                   138.2 / 166.5 ps  170.8 / 195.9 ps  142.8 / 163.5 ps
+flat port spread from own mean, SS / FF    13.8 / 26.4 ps    10.9 / 30.8 ps    17.2 / 10.6 ps
+=========================================  ================  ================  ================
+
+The worst setup path runs from ``u_regs.register_write_data[25]`` to the enable of
+``u_scheduler.u_slot_bits.u_enable_gate.u_icg_copy62``; the SRAM write-data paths of
+runs/25 no longer lead. The hold miss is the one of runs/25 at a smaller figure:
+``m_axis_tready`` to ``u_result_stream.skid_valid``, whose clock comes about 50 ps
+after the reference at FF while the port's input budget counts from the reference.
+The drop's worst VSS node is now at the ingest buffer's SRAM in the south-west
+corner (13.1 mV), and the worst VDD node at a balance delay buffer,
+``clk_balance_297`` (11.5 mV); the clock feeders in the west channel, which held the
+worst node of runs/25, no longer do.
+
+Against runs/20, this layout is better on setup, slew, capacitance, the static drop,
+flat hold, insertion and the FF skew and port spread. It is still worse on hold at
+FF in sign-off (-5.4 against +3.0 ps), on the port registers' window at TT and FF
+(47.3 and 55.6 against 31.6 and 40.5 ps), on the flat block skew at SS (142.8 against
+138.2 ps) and on the flat port spread at SS (17.2 against 13.8 ps, within its bound of
+25 ps). The first two have one cause, the port registers' lateness at FF (above).

@@ -78,6 +78,8 @@ guides (25)        GDS, s/o w/o DRC    -41.8     -152      -8.8          5      
 tile trunk (26)    clock tree          --        --        --            --        --   a004f8a, target 561.3 ps; 3,318 hold buffers
 tile trunk (26)    global route        -149.3    -835      +5.9          0         --   719 rebalance cells; 13,716 hold buffers
 tile trunk (26)    detailed route      --        --        --            0         1    route stage 10:29 to 11:50, 14 threads
+tile trunk (26)    repair stage        --        --        --            0         1    2,903 nets routed again, 52 min route
+tile trunk (26)    GDS, s/o w/o DRC    -28.6     -406      -5.4          0         1    ENA of a slot gate; hold at skid_valid
 =================  ==================  ========  ========  ============  ========  ===  =========================
 
 Setup figures are at SS with the 5% derates and 30 ps of uncertainty. Before the
