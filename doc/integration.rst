@@ -312,4 +312,6 @@ removed. What is open stands in ``signoff/pending`` with its figure:
    * - Power
      - the idle and quarter-load ratios read 15.4% and 40.5% (at most 15% and 40%)
    * - Not run
-     - DRC and routing at the top, the release run and the hand-off views
+     - the routing check at the top, the release run and the hand-off views
+   * - DRC
+     - one marker (V1.S.2) in the 448 windows that sign-off drew of the top's 2,240

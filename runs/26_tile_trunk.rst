@@ -334,3 +334,16 @@ FF in sign-off (-5.4 against +3.0 ps), on the port registers' window at TT and F
 (47.3 and 55.6 against 31.6 and 40.5 ps), on the flat block skew at SS (142.8 against
 138.2 ps) and on the flat port spread at SS (17.2 against 13.8 ps, within its bound of
 25 ps). The first two have one cause, the port registers' lateness at FF (above).
+
+DRC
+---
+
+``signoff run signoff/tcb_top.toml --only drc -j 8`` (04:59 to 05:48, own output
+folder) ran the kit's deck on 448 of the die's 2,240 windows (sign-off's own draw)
+in 49 minutes, about a minute a window, where windows of runs/25's layout had taken
+13 to 20 minutes each with other runs beside them. It ends ``OPEN drc`` with one
+marker, V1.S.2 (corner-to-corner spacing of two V1 cuts with M2 end-caps, 23 nm) at
+(79.16, 127.61); 446,754 markers of 18 rules that stock blocks also break are not
+judged. The detailed router's one mark on this layout is another one (M4 spacing at
+(318.7, 288.2), beside ``u_tile_9``). ``signoff/pending`` now lists DRC as an open
+item rather than a tool row.

@@ -49,12 +49,10 @@ macros, rtl, power and gate-level simulation) and the static drop (VSS 1.871%, V
 - clocks: port skew 39.2 ps at SS (passes), 47.3 ps at TT and 55.6 ps at FF against
   44.4 ps; 33 and 83 of 140 port registers over.
 
-DRC and routing were not run on this layout. `signoff`'s DRC cuts the top into 448
-windows of 13 to 20 minutes each on this machine (6 windows in 48 minutes at `-j 2`,
-on runs/25's layout), more than a session can hold, so it stands in
-`signoff/pending` as a `tool:` row, with the detailed router's own check (one mark)
-standing in; the routing check's strips took 15 to 20 minutes each on runs/25. The
-project's flat timing and power ratios on it:
+The routing check was not run on this layout. `signoff`'s DRC ran on it (448 of the
+die's 2,240 windows, its own draw, 49 minutes at `-j 8`) and finds one marker, V1.S.2
+at (79.16, 127.61), which stays open in `signoff/pending`; the detailed router's own
+mark on this layout is another one (M4 spacing beside `u_tile_9`). The project's flat timing and power ratios on it:
 
 - flat timing (`scripts/flat_timing.py`, both netlists with their SPEF): functional
   mode setup -28.6 ps at SS, hold +21.1 ps at SS and -0.7 ps at FF; tile registers
@@ -98,12 +96,12 @@ clears).
 
 | `signoff` check | Tile | Top |
 | --- | --- | --- |
-| full run | `SIGNOFF PASS` (runs/16, runs/18, runs/24, runs/25, runs/26; `--release` on runs/18's build, runs/19) | not run on the present layout; on runs/15's layout (3d8c78a) `SIGNOFF FAIL` with DRC, LVS and mutants passing |
+| full run | `SIGNOFF PASS` (runs/16, runs/18, runs/24, runs/25, runs/26; `--release` on runs/18's build, runs/19) | not run on the present layout as one run (runs/26: the groups above in one run, DRC in a run of its own with one marker); on runs/15's layout (3d8c78a) `SIGNOFF FAIL` with DRC, LVS and mutants passing |
 | run without DRC and routing | -- | runs/26 (a004f8a): slack, electrical and clocks (port skew at TT and FF) open; the other groups listed above pass, IR drop among them |
 | coverage | 100% lines, 100% branches | 99.5% lines, 98.6% branches (RTL of 06a251b, bench of 7cb65a4) |
 | mutants | 29 of 30, 16 of 20 | 26 of 30, 18 of 20 (RTL of 06a251b, bench of 7cb65a4); the six survivors are those of runs/11, which change no port |
 
-Not run on runs/26's layout: DRC and routing at the top, the full `signoff run` of
+Not run on runs/26's layout: the routing check at the top, the full `signoff run` of
 the top, the hand-off views (`make views views-check`) and the project's checks
 other than flat timing and power ratios. On runs/20's top (earlier RTL) the scan
 shift simulation passed on every chain of both levels, the four-state simulation
