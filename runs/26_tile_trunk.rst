@@ -338,7 +338,7 @@ FF in sign-off (-5.4 against +3.0 ps), on the port registers' window at TT and F
 DRC
 ---
 
-``signoff run signoff/tcb_top.toml --only drc -j 8`` (04:59 to 05:48, own output
+``signoff run signoff/tcb_top.toml --only drc -j 8`` (about 04:55 to 05:43, own output
 folder) ran the kit's deck on 448 of the die's 2,240 windows (sign-off's own draw)
 in 49 minutes, about a minute a window, where windows of runs/25's layout had taken
 13 to 20 minutes each with other runs beside them. It ends ``OPEN drc`` with one
