@@ -286,9 +286,9 @@ macros are estimates.
 Open items
 ----------
 
-The top's sign-off on runs/26 ran every group but DRC and routing; it ends in
-``SIGNOFF FAIL`` only on the IR drop's pending row, which now passes and has been
-removed. What is open stands in ``signoff/pending`` with its figure:
+The top's sign-off on runs/26 ran every group but DRC and routing in one run, DRC
+in a run of its own, and the routing check in ``make signoff`` from a clean checkout
+of ea8efdd. What is open stands in ``signoff/pending`` with its figure:
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +311,11 @@ removed. What is open stands in ``signoff/pending`` with its figure:
        capacitance pin
    * - Power
      - the idle and quarter-load ratios read 15.4% and 40.5% (at most 15% and 40%)
+   * - Routing
+     - one marker of the routing check: M4 spacing between ``u_tile_9``'s obstruction
+       and ``tile_record[6857]`` at (318.745, 288.252), beside the tile's pin
+       ``res_out[593]``; no repair of it is in the flow
    * - Not run
-     - the routing check at the top, the release run and the hand-off views
+     - the full sign-off in one run, the release run and the hand-off views
    * - DRC
      - one marker (V1.S.2) in the 448 windows that sign-off drew of the top's 2,240

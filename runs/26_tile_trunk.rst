@@ -347,3 +347,40 @@ marker, V1.S.2 (corner-to-corner spacing of two V1 cuts with M2 end-caps, 23 nm)
 judged. The detailed router's one mark on this layout is another one (M4 spacing at
 (318.7, 288.2), beside ``u_tile_9``). ``signoff/pending`` now lists DRC as an open
 item rather than a tool row.
+
+Routing check
+-------------
+
+``make signoff`` on a clean checkout of ea8efdd (this layout) fails sign-off's
+routing check on one item that ``signoff/pending`` did not list:
+``rules/Metal_Spacing/M4``, one marker between the obstruction of ``u_tile_9`` and
+the net ``tile_record[6857]`` at (318.745, 288.252). The repair stage's detailed
+route ends with its one mark at the same place (M4 spacing at (318.7, 288.2), above).
+
+The net is the tile chain's record bit 593 from ``u_tile_9`` (``res_out[593]``) to
+``u_tile_10`` (``res_in[593]``), across the 10 um channel between columns 1 and 2 of
+the top tile row. The geometry round it was read from the floorplan database of the
+same committed files, rebuilt on 2026-12-30 (``2_floorplan.odb``, with the supply
+grid), with a scratch script that lists the shapes in a box:
+
+- The tile's M4 pins on its east edge are 0.096 um long (318.720 to 318.816) and
+  stand on every second M4 track; ``res_out[593]`` spans 287.856 to 287.880. The
+  tile's abstract (``write_abstract_lef -bloat_occupied_layers``) obstructs M4 from
+  318.697 to 318.732 along the whole edge, and from 318.732 to 318.737 inside four
+  of the pins in the 1.6 um box read (``res_out[587]``, ``[590]``, ``[593]`` and
+  ``[598]``), where the tile's own wires reach into them.
+- The marker's y, 288.252, is the free M4 track between ``res_out[596]`` and
+  ``res_out[597]``, 0.38 um north of the net's own pin track, and its x lies on the
+  pins' strip inside the tile's outline.
+- In the channel, the standard-cell rows run from 320.868 to 326.700, and the top's
+  M5 supply pair at 325.32 to 325.63 meets every rail with an M2-to-M5 via stack.
+  The stack of the VSS rail at y 287.82 has an M4 pad of 0.120 by 0.046 um
+  (325.320 to 325.440, 287.797 to 287.843). At that width the kit's M4 table asks
+  72 nm to other M4, so the pad closes five M4 tracks, 287.724 to 287.916, the
+  pin's own track (287.868) among them. The M5 pair at 319.92 to 320.23 has no stack
+  here, since the rails begin at 320.868.
+
+The detailed routes of runs/16, runs/19, runs/20 and runs/21 ended with a mark of
+this net at this pin as well (runs/22 to runs/25 record one mark without its place).
+No repair of the mark is in the flow, and the item stands in ``signoff/pending``
+with its figure.

@@ -49,10 +49,15 @@ macros, rtl, power and gate-level simulation) and the static drop (VSS 1.871%, V
 - clocks: port skew 39.2 ps at SS (passes), 47.3 ps at TT and 55.6 ps at FF against
   44.4 ps; 33 and 83 of 140 port registers over.
 
-The routing check was not run on this layout. `signoff`'s DRC ran on it (448 of the
-die's 2,240 windows, its own draw, 49 minutes at `-j 8`) and finds one marker, V1.S.2
-at (79.16, 127.61), which stays open in `signoff/pending`; the detailed router's own
-mark on this layout is another one (M4 spacing beside `u_tile_9`). The project's flat timing and power ratios on it:
+`signoff`'s routing check on this layout (in `make signoff` from a clean checkout
+of ea8efdd) finds one marker: M4 spacing between `u_tile_9`'s obstruction and the
+net `tile_record[6857]` at (318.745, 288.252), on the tile's east edge beside that
+net's pin `res_out[593]`, where the repair stage's detailed route also ends with its
+one mark. No repair of it is in the flow; it stays open in `signoff/pending`, with
+the supply via stack in the channel that closes the pin's M4 track
+(runs/26_tile_trunk.rst, "Routing check"). `signoff`'s DRC ran on the layout (448 of
+the die's 2,240 windows, its own draw, 49 minutes at `-j 8`) and finds one marker,
+V1.S.2 at (79.16, 127.61), which stays open in `signoff/pending` too. The project's flat timing and power ratios on it:
 
 - flat timing (`scripts/flat_timing.py`, both netlists with their SPEF): functional
   mode setup -28.6 ps at SS, hold +21.1 ps at SS and -0.7 ps at FF; tile registers
@@ -101,8 +106,8 @@ clears).
 | coverage | 100% lines, 100% branches | 99.5% lines, 98.6% branches (RTL of 06a251b, bench of 7cb65a4) |
 | mutants | 29 of 30, 16 of 20 | 26 of 30, 18 of 20 (RTL of 06a251b, bench of 7cb65a4); the six survivors are those of runs/11, which change no port |
 
-Not run on runs/26's layout: the routing check at the top, the full `signoff run` of
-the top, the hand-off views (`make views views-check`) and the project's checks
+Not run here on runs/26's layout: the full `signoff run` of the top in one piece
+(its routing check, above, ran in `make signoff` from a clean checkout), the hand-off views (`make views views-check`) and the project's checks
 other than flat timing and power ratios. On runs/20's top (earlier RTL) the scan
 shift simulation passed on every chain of both levels, the four-state simulation
 passed at both levels, and the cell shares and utilization passed.
