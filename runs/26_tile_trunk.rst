@@ -373,14 +373,14 @@ grid), with a scratch script that lists the shapes in a box:
   ``res_out[597]``, 0.38 um north of the net's own pin track, and its x lies on the
   pins' strip inside the tile's outline.
 - In the channel, the standard-cell rows run from 320.868 to 326.700, and the top's
-  M5 supply pair at 325.32 to 325.63 meets every rail with an M2-to-M5 via stack.
-  The stack of the VSS rail at y 287.82 has an M4 pad of 0.120 by 0.046 um
-  (325.320 to 325.440, 287.797 to 287.843). At that width the kit's M4 table asks
-  72 nm to other M4, so the pad closes five M4 tracks, 287.724 to 287.916, the
-  pin's own track (287.868) among them. The M5 pair at 319.92 to 320.23 has no stack
-  here, since the rails begin at 320.868.
+  M5 supply pair at 325.32 to 325.63 meets every rail with an M2-to-M5 via stack;
+  the stack of the VSS rail at y 287.82 spans 325.320 to 325.440 and 287.797 to
+  287.843, the box of its VIA45's M5 enclosure, and its M4 pads are 24 nm tall
+  (runs/27_pin_tracks.rst). The M5 pair at 319.92 to 320.23 has no stack here,
+  since the rails begin at 320.868.
 
 The detailed routes of runs/16, runs/19, runs/20 and runs/21 ended with a mark of
 this net at this pin as well (runs/22 to runs/25 record one mark without its place).
 No repair of the mark is in the flow, and the item stands in ``signoff/pending``
-with its figure.
+with its figure. runs/27_pin_tracks.rst tries two repairs on the tile-to-tile nets
+alone; neither removes it.

@@ -1,0 +1,91 @@
+Routing trials at the tile pin ``res_out[593]`` of ``u_tile_9``
+==============================================================
+
+Sign-off's routing check on runs/26's top finds one marker: M4 spacing between the
+obstruction of ``u_tile_9`` and the net ``tile_record[6857]`` at (318.745, 288.252),
+beside that net's pin ``res_out[593]`` on the tile's east edge (runs/26_tile_trunk.rst,
+"Routing check"). This run tries two repairs on the tile-to-tile nets alone, before
+any change of the flow. Neither removes the mark, and the flow is unchanged: the
+layout and figures of runs/26 stand.
+
+Database
+--------
+
+Both levels were built again from an empty build folder with the committed files of
+5dff423 (RTL of 06a251b, flow of a004f8a), the tile with 8 threads to its views and
+the top with 14 through placement and its tree stage. The top's global route stage
+was stopped once the trials below had answered, so this run has no routed top.
+
+The trials read the top's ``3_place.odb``. ``runs/27_pin_tracks/tile_nets_route.tcl``
+keeps the 8,316 nets that join tile pins only, takes off the other 70,953 signal
+nets, leaves every cell in place as an obstacle, and runs the global route and the
+detailed route (15 passes, 4 threads, about 15 minutes a trial). ``marks.py`` lists
+the router's marks by type and those within 0.3 um of a tile's east or west edge;
+``wires.py`` prints a net's wires.
+
+Supply via stack beside the pin
+-------------------------------
+
+runs/26's record read the box of the channel's M2-to-M5 via stack at (325.32 to
+325.44, 287.797 to 287.843) as an M4 pad of 0.120 by 0.046 um. The stack's vias, read
+from the same database, are VIA23 (M2 0.100 by 0.018, M3 0.090 by 0.028), VIA34 (M3
+0.080 by 0.034, M4 0.092 by 0.024) and VIA45 (M4 0.104 by 0.024, M5 0.120 by 0.046):
+the 0.120 by 0.046 box is the VIA45's M5 enclosure, and the M4 pads are 24 nm tall,
+minimum width, so the kit's 72 nm wide-metal spacing does not apply to them. Trials C
+and D below take the channel stacks off and still end with the mark at this pin.
+
+Trials
+------
+
+A keep-out (``pin_keepouts.tcl``) is an M4 obstruction on a free track between two
+neighbouring M4 pins of a tile, over the pins' x span and 24 nm clear of each pin,
+in place while the detailed router runs: 16,896 of them between the 22,080 M4 pins
+of the twelve tiles. The router's pin access found an access point for every tile
+pin with them (``#macroNoAp = 0``).
+
+=====  =========  ===============================  =====================  ==============================================
+Trial  Keep-outs  Channel supply via stacks        Marks after passes     Mark at the end
+                                                   1, 2, 3, 4, last
+=====  =========  ===============================  =====================  ==============================================
+A      no         as built                         1,143, 400, 295, 1, 1  M4 spacing, ``tile_record[6857]`` and
+                                                                          ``u_tile_9``, (318.732, 287.664) to
+                                                                          (318.757, 287.688)
+B      yes        as built                         1,770, 391, 59, 1, 1   M5 short, ``tile_record[6854]`` and
+                                                                          ``tile_record[6857]``, (318.768, 287.477)
+                                                                          to (318.792, 287.565)
+C      no         taken off (14,628 VIA23, VIA34   775, 175, 69, 1, 1     M4 spacing, ``tile_record[6857]`` and
+                  and VIA45 within 12 um of a                             ``u_tile_9``, (318.732, 288.000) to
+                  tile's east or west edge, inside                        (318.757, 288.024)
+                  the tile rows)
+D      yes        taken off, as in C               612, 162, 80, 3, 1     M5 short, as in B, to (318.792, 287.555)
+=====  =========  ===============================  =====================  ==============================================
+
+Trial A repeats the failure of the full layout on the nets of the tile chain alone:
+the same net at the same pin, 0.59 um lower than sign-off's marker on runs/26.
+
+In every trial the route of ``tile_record[6857]`` leaves the pin ``res_out[593]``
+(318.720 to 318.816, 287.856 to 287.880) by a VIA45 on the pin's strip at x 318.780
+and jogs on M5 and on a neighbouring M4 track inside the tile's outline, beside the
+abstract's M4 obstruction (318.697 to 318.732, and to 318.737 inside this pin). In
+trial C, with no stack in the channel, it runs on M4 along its own track from
+318.912 to ``u_tile_10``'s pin, yet still leaves ``u_tile_9``'s pin by the via, an M5
+jog to the track at 288.012 and M4 from 318.768 to 318.936 on that track. With the
+keep-outs (B, D) the jog moves to M5 down the pins' strip, where it shorts with the
+M5 of ``tile_record[6854]``, whose pin ``res_out[590]`` is another of the four pins
+that the tile's own wires reach into.
+
+Findings
+--------
+
+- The M4 keep-outs move the mark from M4 spacing to an M5 short of the same net at
+  the same pin; they repair nothing and did not enter the flow.
+- The channel's supply via stacks are not the cause: with them taken off, the net
+  crosses the channel on its own track and the mark stays at the pin.
+- The mark follows the way the router leaves this pin: by a via on the pin's strip,
+  not along its own track out of the tile. Why it takes that way was not found. The
+  pins that the tile's own wires reach into (``res_out[587]``, ``[590]``, ``[593]``
+  and ``[598]`` in the 1.6 um box read in runs/26) are where both kinds of mark fall,
+  which points at the tile's pins and their access (pin length, the tile's wires
+  inside them) rather than at the top's channel; no trial of a tile change was run.
+
+``signoff/pending`` keeps the routing check's marker on runs/26 with its figure.

@@ -53,9 +53,12 @@ macros, rtl, power and gate-level simulation) and the static drop (VSS 1.871%, V
 of ea8efdd) finds one marker: M4 spacing between `u_tile_9`'s obstruction and the
 net `tile_record[6857]` at (318.745, 288.252), on the tile's east edge beside that
 net's pin `res_out[593]`, where the repair stage's detailed route also ends with its
-one mark. No repair of it is in the flow; it stays open in `signoff/pending`, with
-the supply via stack in the channel that closes the pin's M4 track
-(runs/26_tile_trunk.rst, "Routing check"). `signoff`'s DRC ran on the layout (448 of
+one mark. The route leaves that pin by a via on the pins' strip and jogs beside the
+tile's obstruction. Routing the tile-to-tile nets alone on the top's placement ends
+with the mark at this pin again, also with the channel's supply via stacks taken
+off, and M4 keep-outs between the tiles' pins turn it into an M5 short of the same
+net (runs/27_pin_tracks.rst). No repair of it is in the flow; it stays open in
+`signoff/pending`. `signoff`'s DRC ran on the layout (448 of
 the die's 2,240 windows, its own draw, 49 minutes at `-j 8`) and finds one marker,
 V1.S.2 at (79.16, 127.61), which stays open in `signoff/pending` too. The project's flat timing and power ratios on it:
 
@@ -135,8 +138,8 @@ Build output goes to `build/`, which may be a link to a cache folder.
 A `make signoff` from an empty build folder takes most of a working day on a
 15-core machine (runs/26): the tile 52 minutes to its views, the top 2 h 52 min to
 its detailed route, the repair stage (which routes the block again) 1 h 09 min and its
-finish 13 min, and the top's sign-off about 40 minutes without DRC and routing; DRC
-alone would take far longer at the top (`signoff/pending`). Each flow stage leaves a stamp holding the
+finish 13 min, and the top's sign-off about 40 minutes without DRC and routing, and
+sign-off's DRC at the top 49 minutes at `-j 8`. Each flow stage leaves a stamp holding the
 hash of its inputs' content (`build/flow/LEVEL/stamps/`), so a `make signoff` that
 is stopped goes on from the last stage that ended when it is started again on the
 same build folder, and a stage runs again only when the content of its inputs
