@@ -4,8 +4,8 @@ Routing trials at the tile pin ``res_out[593]`` of ``u_tile_9``
 Sign-off's routing check on runs/26's top finds one marker: M4 spacing between the
 obstruction of ``u_tile_9`` and the net ``tile_record[6857]`` at (318.745, 288.252),
 beside that net's pin ``res_out[593]`` on the tile's east edge (runs/26_tile_trunk.rst,
-"Routing check"). This run tries two repairs on the tile-to-tile nets alone, before
-any change of the flow. Neither removes the mark, and the flow is unchanged: the
+"Routing check"). This run tries three repairs on the tile-to-tile nets alone, before
+any change of the flow. None removes the mark, and the flow is unchanged: the
 layout and figures of runs/26 stand.
 
 Database
@@ -37,7 +37,7 @@ and D below take the channel stacks off and still end with the mark at this pin.
 Trials
 ------
 
-A keep-out (``pin_keepouts.tcl``) is an M4 obstruction on a free track between two
+An M4 keep-out (``pin_keepouts.tcl``) is an M4 obstruction on a free track between two
 neighbouring M4 pins of a tile, over the pins' x span and 24 nm clear of each pin,
 in place while the detailed router runs: 16,896 of them between the 22,080 M4 pins
 of the twelve tiles. The router's pin access found an access point for every tile
@@ -58,7 +58,16 @@ C      no         taken off (14,628 VIA23, VIA34   775, 175, 69, 1, 1     M4 spa
                   tile's east or west edge, inside                        (318.757, 288.024)
                   the tile rows)
 D      yes        taken off, as in C               612, 162, 80, 3, 1     M5 short, as in B, to (318.792, 287.555)
+E      M5 only    as built                         1,801, 1,017, 907,     594 marks, M4 end-of-line keep-out at the
+                                                   594, 594               west end of 33 east-edge pins of each of the
+                                                                          nine tiles with an east neighbour
 =====  =========  ===============================  =====================  ==============================================
+
+Trial E obstructs, instead of M4, the one M5 track over each tile's edge strip
+(0.036 um inside the east edge and 0.012 um inside the west edge, the tile's whole
+height), so that no VIA45 lands on the strip and every pin is left on M4 along its
+own track. A trial with both kinds of keep-out was stopped after its first pass
+(2,537 marks).
 
 Trial A repeats the failure of the full layout on the nets of the tile chain alone:
 the same net at the same pin, 0.59 um lower than sign-off's marker on runs/26.
@@ -74,6 +83,18 @@ keep-outs (B, D) the jog moves to M5 down the pins' strip, where it shorts with 
 M5 of ``tile_record[6854]``, whose pin ``res_out[590]`` is another of the four pins
 that the tile's own wires reach into.
 
+The tile's obstruction along its east edge
+-------------------------------------------
+
+The abstract obstructs M4 along the east edge with one rectangle, 79.801 to 79.836
+um in the tile (318.697 to 318.732 on ``u_tile_9``), from 1.008 to 78.936 um: 35 nm
+wide. M4's spacing table asks 72 nm from metal wider than 25 nm, so any M4 of
+another net within 72 nm east of it, up to x 318.804, breaks the rule unless it
+is the pin itself, which overlaps the obstruction. The top's M5 track over the strip
+is at 318.780, and a VIA45 there has its M4 enclosure from 318.757: 25 nm from the
+obstruction. Every mark of trials A and C, and sign-off's marker on runs/26 (318.745),
+is such a via or jog on a track between two pins.
+
 Findings
 --------
 
@@ -82,10 +103,14 @@ Findings
 - The channel's supply via stacks are not the cause: with them taken off, the net
   crosses the channel on its own track and the mark stays at the pin.
 - The mark follows the way the router leaves this pin: by a via on the pin's strip,
-  not along its own track out of the tile. Why it takes that way was not found. The
-  pins that the tile's own wires reach into (``res_out[587]``, ``[590]``, ``[593]``
-  and ``[598]`` in the 1.6 um box read in runs/26) are where both kinds of mark fall,
-  which points at the tile's pins and their access (pin length, the tile's wires
-  inside them) rather than at the top's channel; no trial of a tile change was run.
+  not along its own track out of the tile, and a via or jog there on a track between
+  pins lies within 72 nm of the abstract's 35 nm wide M4 obstruction. Why the router
+  takes that way at this pin alone was not found.
+- Leaving every pin on its own M4 track (trial E) breaks M4's end-of-line keep-out
+  against the obstruction at 297 pins, so the strip cannot simply be closed to vias
+  from the top.
+- What remains untried is on the tile's side: an abstract whose edge obstruction
+  is no wider than the metal it stands for (under 25 nm, or cut back from the pins'
+  strip), which needs the tile's views written again and the top laid out again.
 
 ``signoff/pending`` keeps the routing check's marker on runs/26 with its figure.

@@ -6,6 +6,7 @@
 #   KO_KEEPOUTS  1: M4 keep-outs between the tiles' edge pins (pin_keepouts.tcl)
 #   KO_STRIP     1: the supply via stacks (VIA23, VIA34, VIA45) within 12 um of a
 #                tile's east or west edge, inside the tile rows, taken off first
+#   KO_M5        1: M5 keep-outs over the edge tracks of every tile (trial E)
 #   KO_THREADS   thread count
 # openroad -no_init -exit tile_nets_route.tcl
 read_db $::env(KO_DB)
@@ -66,9 +67,28 @@ if {$::env(KO_KEEPOUTS)} {
   source [file join [file dirname [info script]] pin_keepouts.tcl]
   add_pin_keepouts
 }
+if {[info exists ::env(KO_M5)] && $::env(KO_M5)} {
+  # M5 keep-outs over the one M5 track on each tile edge whose VIA45 would put its
+  # M4 enclosure within 72 nm of the abstract's wide M4 obstruction along the edge:
+  # 0.036 um inside the east edge and 0.012 um inside the west edge, whole height
+  set m5 [[[ord::get_db] getTech] findLayer M5]
+  set made 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tcb_tile"} { continue }
+    set bb [$inst getBBox]
+    foreach centre [list [expr {[$bb xMax] - 36}] [expr {[$bb xMin] + 12}]] {
+      lappend ::m5_keepouts [odb::dbObstruction_create $block $m5 [expr {$centre - 12}] [$bb yMin] [expr {$centre + 12}] [$bb yMax]]
+      incr made
+    }
+  }
+  puts "KO: $made M5 keep-outs"
+}
 detailed_route -output_drc $::env(KO_OUT)/drc.rpt -droute_end_iter 15 -verbose 1
 puts "KO: [detailed_route_num_drvs] violations"
 if {$::env(KO_KEEPOUTS)} {
   remove_pin_keepouts
+}
+if {[info exists ::m5_keepouts]} {
+  foreach obstruction $::m5_keepouts { odb::dbObstruction_destroy $obstruction }
 }
 write_db $::env(KO_OUT)/routed.odb
