@@ -382,5 +382,5 @@ grid), with a scratch script that lists the shapes in a box:
 The detailed routes of runs/16, runs/19, runs/20 and runs/21 ended with a mark of
 this net at this pin as well (runs/22 to runs/25 record one mark without its place).
 No repair of the mark is in the flow, and the item stands in ``signoff/pending``
-with its figure. runs/27_pin_tracks.rst tries three repairs on the tile-to-tile nets
+with its figure. runs/27_pin_tracks.rst tries four repairs on the tile-to-tile nets
 alone; none removes it.

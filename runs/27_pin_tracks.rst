@@ -4,7 +4,7 @@ Routing trials at the tile pin ``res_out[593]`` of ``u_tile_9``
 Sign-off's routing check on runs/26's top finds one marker: M4 spacing between the
 obstruction of ``u_tile_9`` and the net ``tile_record[6857]`` at (318.745, 288.252),
 beside that net's pin ``res_out[593]`` on the tile's east edge (runs/26_tile_trunk.rst,
-"Routing check"). This run tries three repairs on the tile-to-tile nets alone, before
+"Routing check"). This run tries four repairs on the tile-to-tile nets alone, before
 any change of the flow. None removes the mark, and the flow is unchanged: the
 layout and figures of runs/26 stand.
 
@@ -21,7 +21,8 @@ keeps the 8,316 nets that join tile pins only, takes off the other 70,953 signal
 nets, leaves every cell in place as an obstacle, and runs the global route and the
 detailed route (15 passes, 4 threads, about 15 minutes a trial). ``marks.py`` lists
 the router's marks by type and those within 0.3 um of a tile's east or west edge;
-``wires.py`` prints a net's wires.
+``wires.py`` prints a net's wires, and ``narrow_obstruction.tcl`` (trial F) is
+sourced ahead of routing through ``KO_PRE``.
 
 Supply via stack beside the pin
 -------------------------------
@@ -69,6 +70,8 @@ height), so that no VIA45 lands on the strip and every pin is left on M4 along i
 own track. A trial with both kinds of keep-out was stopped after its first pass
 (2,537 marks).
 
+Trial F narrows the tile's edge obstruction (next section).
+
 Trial A repeats the failure of the full layout on the nets of the tile chain alone:
 the same net at the same pin, 0.59 um lower than sign-off's marker on runs/26.
 
@@ -88,12 +91,20 @@ The tile's obstruction along its east edge
 
 The abstract obstructs M4 along the east edge with one rectangle, 79.801 to 79.836
 um in the tile (318.697 to 318.732 on ``u_tile_9``), from 1.008 to 78.936 um: 35 nm
-wide. M4's spacing table asks 72 nm from metal wider than 25 nm, so any M4 of
-another net within 72 nm east of it, up to x 318.804, breaks the rule unless it
-is the pin itself, which overlaps the obstruction. The top's M5 track over the strip
-is at 318.780, and a VIA45 there has its M4 enclosure from 318.757: 25 nm from the
-obstruction. Every mark of trials A and C, and sign-off's marker on runs/26 (318.745),
-is such a via or jog on a track between two pins.
+wide. The top's M5 track over the pins' strip is at 318.780, and a VIA45 there has
+its M4 enclosure from 318.757, 25 nm from the obstruction, more than M4's 24 nm
+minimum spacing. Every mark of trials A and C spans that 25 nm gap, and sign-off's
+marker on runs/26 (x 318.745) stands in the middle of such a gap: each is a via or jog on a track between two pins, and the router counts
+it as M4 spacing; at 35 nm the rectangle is wider than the 25 nm above which M4's
+spacing table asks 72 nm.
+
+Trial F (``narrow_obstruction.tcl``, as trial A otherwise) cut that rectangle to 24
+nm (79.812 to 79.836) in the tile's master before routing. Its passes (1,143, 400,
+295, 1) and its one mark, at (318.732, 287.664) to (318.757, 287.688), are those of
+trial A. So the obstruction's width is not what the router judges there: either it
+holds an obstruction to the wide-metal spacing whatever its width (the kit's
+technology file sets ``USEMINSPACING OBS OFF``), or the edit did not reach it; which
+of the two was not found.
 
 Findings
 --------
@@ -104,13 +115,14 @@ Findings
   crosses the channel on its own track and the mark stays at the pin.
 - The mark follows the way the router leaves this pin: by a via on the pin's strip,
   not along its own track out of the tile, and a via or jog there on a track between
-  pins lies within 72 nm of the abstract's 35 nm wide M4 obstruction. Why the router
-  takes that way at this pin alone was not found.
+  pins lies 25 nm from the abstract's M4 obstruction, which the router flags. Why
+  it takes that way at this pin alone was not found.
 - Leaving every pin on its own M4 track (trial E) breaks M4's end-of-line keep-out
   against the obstruction at 297 pins, so the strip cannot simply be closed to vias
   from the top.
-- What remains untried is on the tile's side: an abstract whose edge obstruction
-  is no wider than the metal it stands for (under 25 nm, or cut back from the pins'
-  strip), which needs the tile's views written again and the top laid out again.
+- Narrowing the obstruction to 24 nm (trial F) changes nothing. Untried: an
+  abstract whose edge obstruction stands back further from the pins' strip (at least
+  72 nm from the M4 enclosure of a VIA45 on the M5 track over it), which needs the
+  tile's views written again and the top laid out again.
 
 ``signoff/pending`` keeps the routing check's marker on runs/26 with its figure.

@@ -80,7 +80,7 @@ tile trunk (26)    global route        -149.3    -835      +5.9          0      
 tile trunk (26)    detailed route      --        --        --            0         1    route stage 10:29 to 11:50, 14 threads
 tile trunk (26)    repair stage        --        --        --            0         1    2,903 nets routed again, 52 min route
 tile trunk (26)    GDS, s/o w/o DRC    -28.6     -406      -5.4          0         1    ENA of a slot gate; hold at skid_valid
-pin trials (27)    tile nets, A to E   --        --        --            --        --   tile-to-tile nets only; A to D 1, E 594
+pin trials (27)    tile nets, A to F   --        --        --            --        --   tile-to-tile nets only; E 594, others 1
 =================  ==================  ========  ========  ============  ========  ===  =========================
 
 Setup figures are at SS with the 5% derates and 30 ps of uncertainty. Before the

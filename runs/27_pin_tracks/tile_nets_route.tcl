@@ -7,6 +7,7 @@
 #   KO_STRIP     1: the supply via stacks (VIA23, VIA34, VIA45) within 12 um of a
 #                tile's east or west edge, inside the tile rows, taken off first
 #   KO_M5        1: M5 keep-outs over the edge tracks of every tile (trial E)
+#   KO_PRE       a script sourced ahead of routing (trial F: narrow_obstruction.tcl)
 #   KO_THREADS   thread count
 # openroad -no_init -exit tile_nets_route.tcl
 read_db $::env(KO_DB)
@@ -59,6 +60,9 @@ if {[info exists ::env(KO_STRIP)] && $::env(KO_STRIP)} {
     }
   }
   puts "KO: $stripped channel via-stack vias taken off"
+}
+if {[info exists ::env(KO_PRE)]} {
+  source $::env(KO_PRE)
 }
 set_thread_count $::env(KO_THREADS)
 set_routing_layers -signal M2-M7

@@ -57,8 +57,9 @@ one mark. The route leaves that pin by a via on the pins' strip and jogs beside 
 tile's obstruction. Routing the tile-to-tile nets alone on the top's placement ends
 with the mark at this pin again, also with the channel's supply via stacks taken
 off, and M4 keep-outs between the tiles' pins turn it into an M5 short of the same
-net. The jog lies within 72 nm of the abstract's M4 obstruction along the tile's
-edge, which is 35 nm wide and so counts as wide metal (runs/27_pin_tracks.rst). No repair of it is in the flow; it stays open in
+net. The via or jog lies 25 nm from the abstract's M4 obstruction along the tile's
+edge, and cutting that obstruction from 35 to 24 nm wide leaves the mark as it was
+(runs/27_pin_tracks.rst). No repair of it is in the flow; it stays open in
 `signoff/pending`. `signoff`'s DRC ran on the layout (448 of
 the die's 2,240 windows, its own draw, 49 minutes at `-j 8`) and finds one marker,
 V1.S.2 at (79.16, 127.61), which stays open in `signoff/pending` too. The project's flat timing and power ratios on it:
