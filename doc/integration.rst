@@ -314,8 +314,10 @@ of ea8efdd. What is open stands in ``signoff/pending`` with its figure:
    * - Routing
      - one marker of the routing check: M4 spacing between ``u_tile_9``'s obstruction
        and ``tile_record[6857]`` at (318.745, 288.252), beside the tile's pin
-       ``res_out[593]``, where the route leaves the pin by a via on the pins' strip;
-       no repair of it is in the flow (trials in runs/27_pin_tracks.rst)
+       ``res_out[593]``, which stands under a pair of the top's M6 supply straps;
+       the flow now cuts the M6 straps in windows along the tiles' east and west
+       edges (runs/28_edge_windows.rst), and no layout built with them has been
+       judged yet
    * - Not run
      - the full sign-off in one run, the release run and the hand-off views
    * - DRC

@@ -81,6 +81,7 @@ tile trunk (26)    detailed route      --        --        --            0      
 tile trunk (26)    repair stage        --        --        --            0         1    2,903 nets routed again, 52 min route
 tile trunk (26)    GDS, s/o w/o DRC    -28.6     -406      -5.4          0         1    ENA of a slot gate; hold at skid_valid
 pin trials (27)    tile nets, A to F   --        --        --            --        --   tile-to-tile nets only; E 594, others 1
+edge windows (28)  tile nets, G and H  --        --        --            --        --   G (64 passes) 1, H (M6 windows) 0
 =================  ==================  ========  ========  ============  ========  ===  =========================
 
 Setup figures are at SS with the 5% derates and 30 ps of uncertainty. Before the

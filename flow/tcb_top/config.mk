@@ -49,6 +49,7 @@ export POST_FLOORPLAN_TCL = $(TCB_ROOT)/flow/common/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(TCB_ROOT)/flow/tcb_top/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(TCB_ROOT)/flow/tcb_top/pdn.tcl
+export POST_PDN_TCL = $(TCB_ROOT)/flow/tcb_top/pdn_edge_windows.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -9,6 +9,7 @@
 #   KO_M5        1: M5 keep-outs over the edge tracks of every tile (trial E)
 #   KO_PRE       a script sourced ahead of routing (trial F: narrow_obstruction.tcl)
 #   KO_THREADS   thread count
+#   KO_ITER      detailed route passes (15 if unset, as in the flow)
 # openroad -no_init -exit tile_nets_route.tcl
 read_db $::env(KO_DB)
 set block [ord::get_db_block]
@@ -87,7 +88,9 @@ if {[info exists ::env(KO_M5)] && $::env(KO_M5)} {
   }
   puts "KO: $made M5 keep-outs"
 }
-detailed_route -output_drc $::env(KO_OUT)/drc.rpt -droute_end_iter 15 -verbose 1
+set passes 15
+if {[info exists ::env(KO_ITER)]} { set passes $::env(KO_ITER) }
+detailed_route -output_drc $::env(KO_OUT)/drc.rpt -droute_end_iter $passes -verbose 1
 puts "KO: [detailed_route_num_drvs] violations"
 if {$::env(KO_KEEPOUTS)} {
   remove_pin_keepouts

@@ -51,16 +51,18 @@ macros, rtl, power and gate-level simulation) and the static drop (VSS 1.871%, V
 
 `signoff`'s routing check on this layout (in `make signoff` from a clean checkout
 of ea8efdd) finds one marker: M4 spacing between `u_tile_9`'s obstruction and the
-net `tile_record[6857]` at (318.745, 288.252), on the tile's east edge beside that
-net's pin `res_out[593]`, where the repair stage's detailed route also ends with its
-one mark. The route leaves that pin by a via on the pins' strip and jogs beside the
-tile's obstruction. Routing the tile-to-tile nets alone on the top's placement ends
-with the mark at this pin again, also with the channel's supply via stacks taken
-off, and M4 keep-outs between the tiles' pins turn it into an M5 short of the same
-net. The via or jog lies 25 nm from the abstract's M4 obstruction along the tile's
-edge, and cutting that obstruction from 35 to 24 nm wide leaves the mark as it was
-(runs/27_pin_tracks.rst). No repair of it is in the flow; it stays open in
-`signoff/pending`. `signoff`'s DRC ran on the layout (448 of
+net `tile_record[6857]` at (318.745, 288.252), beside that net's pin `res_out[593]`
+on the tile's east edge, where the repair stage's detailed route also ends with its
+one mark. The tile's own via reaches that pin past its inner end, so the router
+leaves it by a via on the pins' strip; the pin stands under a pair of the top's M6
+supply straps, which close the M6 way out that its neighbours take, and its M4 jog
+lies 25 nm from the abstract's obstruction along the edge. Routing the tile-to-tile
+nets alone on the top's placement repeats the mark, and with the M6 straps cut in
+windows along the tiles' east and west edges it ends with none
+(runs/28_edge_windows.rst). The flow now cuts those windows after the top's power
+grid (`flow/tcb_top/pdn_edge_windows.tcl`); the layout and figures above are
+runs/26's, built without them, and the marker stays open in `signoff/pending` until
+a layout built with them is judged. `signoff`'s DRC ran on the layout (448 of
 the die's 2,240 windows, its own draw, 49 minutes at `-j 8`) and finds one marker,
 V1.S.2 at (79.16, 127.61), which stays open in `signoff/pending` too. The project's flat timing and power ratios on it:
 
