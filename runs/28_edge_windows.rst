@@ -94,11 +94,23 @@ The top's tree, routing and repair stages are unchanged; the tile is unchanged.
 Layout
 ------
 
-The top was rebuilt from its synthesis with this flow (tile views as in runs/27,
-14 threads), starting at 23:21 UTC:
+The top was rebuilt with this flow from its synthesis (the tile's views as in
+runs/27, 14 threads), after a7d56ad:
 
 ==============================  ==============================================
-Stage                           Ended
+Stage                           Ended (UTC, 30 to 31 December)
 ==============================  ==============================================
-top synthesis, floorplan        (running)
+top synthesis                   23:25 (netlist as before: the config file that
+                                names the new script is an input of synthesis)
+top floorplan                   23:31 (the windows' report as above)
+top placement                   00:08
+top tree stage                  00:23
+top global route stage          02:48 (hold repair 56 minutes)
+top detailed route              running
 ==============================  ==============================================
+
+The global route stage's own figures differ from runs/26's, since the placement
+moved with the new grid: no overflow, 1,730,786 um of wire (runs/26: 1,684,719),
+last tile column 659.7 ps and rebalance target 609.7 ps (644.5 and 594.5), port
+leaves 579.7 to 628.3 ps, 13,406 hold buffers (13,716), and in the flow's view setup
+-148.93 ps and hold +4.40 ps after the hold repair (-149.31 and +5.94).
