@@ -106,7 +106,9 @@ top floorplan                   23:31 (the windows' report as above)
 top placement                   00:08
 top tree stage                  00:23
 top global route stage          02:48 (hold repair 56 minutes)
-top detailed route              running
+top detailed route              started 02:48; first pass ended about 03:50
+                                with 30,614 violations (runs/26: 29,776); the
+                                second pass was half done at 04:16
 ==============================  ==============================================
 
 The global route stage's own figures differ from runs/26's, since the placement
