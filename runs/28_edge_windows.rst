@@ -106,10 +106,17 @@ top floorplan                   23:31 (the windows' report as above)
 top placement                   00:08
 top tree stage                  00:23
 top global route stage          02:48 (hold repair 56 minutes)
-top detailed route              started 02:48; first pass ended about 03:50
-                                with 30,614 violations (runs/26: 29,776); the
-                                second pass was half done at 04:16
+top detailed route              started 02:48; 7 passes, 30,614, 4,320, 2,660,
+                                60, 9, 9 and 0 violations, the last at about
+                                05:15
 ==============================  ==============================================
+
+The top's first detailed route ends with no router mark; runs/26's first route
+(the same flow without the windows) went from 29,776 after its first pass to one
+mark, M4 spacing at ``res_out[593]`` of ``u_tile_9``. The session ended after
+this route: the repair stage (which routes the whole top again), finish, and
+sign-off's routing and DRC checks did not run on it, so ``signoff/pending`` keeps
+runs/26's marker until they do.
 
 The global route stage's own figures differ from runs/26's, since the placement
 moved with the new grid: no overflow, 1,730,786 um of wire (runs/26: 1,684,719),

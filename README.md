@@ -63,7 +63,8 @@ windows along the tiles' east and west edges it ends with none
 grid (`flow/tcb_top/pdn_edge_windows.tcl`); the layout and figures above are
 runs/26's, built without them, and the marker stays open in `signoff/pending` until
 a layout built with them is judged. The top built with them (runs/28, flow of a7d56ad)
-got as far as its first detailed route (see the record); it has no sign-off figure yet. `signoff`'s DRC ran on the layout (448 of
+got as far as its first detailed route, which ends with no router mark (7 passes);
+its repair stage, finish and sign-off have not run, so it has no sign-off figure yet. `signoff`'s DRC ran on the layout (448 of
 the die's 2,240 windows, its own draw, 49 minutes at `-j 8`) and finds one marker,
 V1.S.2 at (79.16, 127.61), which stays open in `signoff/pending` too. The project's flat timing and power ratios on it:
 
