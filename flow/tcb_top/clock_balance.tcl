@@ -13,16 +13,21 @@ read_sdc $::env(TCB_SDC)
 set_propagated_clock [all_clocks]
 set leaves [balance_leaves $tile_latency]
 balance_report "Clock leaves before balance" $leaves
-set late_share 50.0
+# The top's leaves come up to the late end of the window, with the tiles: the
+# stream port registers hang on branches of wire and BUFx24 that keep their delay
+# at FF, while the other leaves' delay chains shrink there, so the mean of the
+# top's registers (the port budgets' reference) must stand at the port leaves'
+# late end at SS for the port registers to stay within 5% of the period of it at
+# FF. With the top 50 ps before the tiles, the port registers read 39.2, 47.3 and
+# 55.6 ps from the reference at SS, TT and FF (runs/26).
+set late_share 0.0
 set target [balance_window_target $leaves $late_share]
 puts [format "Clock balance target %.1f ps" $target]
 
 # First round: each node of the tree gets the delay that all leaves below it
 # still need, so that shared delay sits as high as it can. The second round
 # corrects each leaf by what remains. The tiles keep the late end of the window,
-# late_share after the target, as they did when their own late column set it:
-# with the tile trunk they can come earlier than the top's late end, and the
-# paths between the tiles and the top were timed with the tiles there.
+# late_share after the target.
 set step 18.0
 lassign [balance_needs [balance_tiles_late $leaves $late_share] $target] need parent
 set parent_of_leaf {}

@@ -333,11 +333,11 @@ proc balance_port_leaves {} {
 # up to it. A leaf that also drives other clock cells gets a buffer for its
 # registers first. The port registers stand port_lead ahead of the mean at SS
 # because their branches are mostly wire and BUFx24, which keep more of their delay
-# at FF than the delay chains of the other leaves: in runs/25 the branch-fed port
-# registers were 37 ps after the mean at SS and 58 ps after it at FF. Padding them
-# to the latest port leaf (646.9 ps against a target of 630.9 ps in runs/25) had
-# put them 39.1, 52.2 and 60.5 ps after the reference at SS, TT and FF.
-set ::port_lead 10.0
+# at FF than the delay chains of the other leaves, and because the routes add to
+# them: leaves padded to 10 ps before the mean at the tree stage read 10.6 to 14.2
+# ps after the reference at SS and 39.3 to 43.2 ps after it at FF on the routes
+# (runs/26), so 35 ps puts them about as far before it at SS as after it at FF.
+set ::port_lead 35.0
 proc balance_ports {leaves step stem} {
 
   set arrivals {}

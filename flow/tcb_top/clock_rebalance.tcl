@@ -22,7 +22,7 @@ namespace eval rebalance {
   variable tile_latency 264.0
   variable step 18.0
   # The tiles keep the window's late end, as at the tree stage (clock_balance.tcl).
-  variable late_share 50.0
+  variable late_share 0.0
   # SRAMs come up to this much early, so that the registers that write them hold at
   # FF, where the delay buffers above an SRAM shrink more than the wires above its
   # registers; the read paths gain as much. Each SRAM's own lead is set from its
