@@ -2,8 +2,9 @@
 # Global route has no slew or capacitance repair (too slow at this size, runs/13),
 # and its setup and hold repair works on estimates. This round reads the detailed
 # routes with their SPEF (eco_parasitics.tcl), repairs slew, capacitance, setup and
-# hold, and routes the touched nets again. It writes 5_route.odb, whose figures
-# eco_parasitics.tcl gives with ECO_DATABASE=5_route.odb. The detailed router
+# hold, and routes the touched nets again. It writes 5_5_eco.odb, which eco_cuts.tcl
+# takes to 5_route.odb; eco_parasitics.tcl gives the figures of either with
+# ECO_DATABASE. The detailed router
 # works over the whole block again: on the routes of runs/15 it ended its first
 # pass with 21,254 violations, against 30,004 in the first routing of runs/16.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -476,4 +477,4 @@ if {![design_is_routed -verbose]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb

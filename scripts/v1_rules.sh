@@ -1,0 +1,50 @@
+#!/bin/sh
+# The kit deck's V1 rules (V1.W.1, V1.S.1 to V1.S.4, V1.M1.EN.1 and the rest of its
+# V1 section) on a whole GDS, every part of the die, where sign-off's drc draws
+# windows. The runset is cut from the installed deck at run time, so that the rules
+# are the deck's own. Usage: scripts/v1_rules.sh GDS OUTDIR
+# Writes OUTDIR/v1.lyrdb and OUTDIR/v1_markers.txt (rule, x, y in um, one a line);
+# exits 1 if any marker is found, 2 if the run cannot be made or read.
+set -eu
+gds=$1
+out=$2
+deck=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/drc/asap7.lydrc
+test -s "$gds" || { echo "v1_rules: no GDS at $gds" >&2; exit 2; }
+test -s "$deck" || { echo "v1_rules: no deck at $deck" >&2; exit 2; }
+mkdir -p "$out"
+rm -f "$out/v1.lyrdb" "$out/v1_markers.txt"
+unescape='s/&amp;/\&/g; s/&lt;/</g; s/&gt;/>/g'
+{
+  echo 'source($in_gds)'
+  echo 'report("V1 rules of the ASAP7 deck", $report_file)'
+  echo 'deep'
+  echo "threads(${V1_THREADS:-4})"
+  tr -d '\r' < "$deck" | grep -E '^(m1|v1|m2) = input\('
+  tr -d '\r' < "$deck" | awk '/^###   V1$/{f=1; next} /^###   V2$/{f=0} f'
+} | sed "$unescape" > "$out/v1.drc"
+grep -q 'output("V1.S.2"' "$out/v1.drc" || { echo "v1_rules: V1.S.2 not found in $deck" >&2; exit 2; }
+klayout -b -r "$out/v1.drc" -rd in_gds="$gds" -rd report_file="$out/v1.lyrdb" > "$out/v1.log" 2>&1 \
+  || { tail -5 "$out/v1.log" >&2; exit 2; }
+${PYTHON_EXE:-python3} - "$out/v1.lyrdb" "$out/v1_markers.txt" <<'PY' || exit 2
+import sys, xml.etree.ElementTree as ET
+root = ET.parse(sys.argv[1]).getroot()
+items = root.find('items')
+if items is None:
+    sys.exit('v1_rules: no items section in the report')
+lines = []
+for item in items.findall('item'):
+    rule = item.findtext('category').strip("'")
+    values = [v.text or '' for v in item.find('values').findall('value')]
+    # first point of the first shape: 'edge-pair: (x,y;x,y)/(x,y;x,y)' or 'polygon: (x,y;...)'
+    text = values[0] if values else ''
+    try:
+        x, y = text.split('(', 1)[1].split(';', 1)[0].split(',')[:2]
+        x = float(x); y = float(y.rstrip(')'))
+    except (IndexError, ValueError):
+        sys.exit('v1_rules: unread marker %r' % text)
+    lines.append('%s %.3f %.3f' % (rule, x, y))
+with open(sys.argv[2], 'w') as f:
+    f.write(''.join(l + '\n' for l in lines))
+print('v1_rules: %d markers' % len(lines))
+PY
+test ! -s "$out/v1_markers.txt"
