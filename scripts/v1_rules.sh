@@ -12,6 +12,8 @@ deck=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/drc/asap7.lydrc
 test -s "$gds" || { echo "v1_rules: no GDS at $gds" >&2; exit 2; }
 test -s "$deck" || { echo "v1_rules: no deck at $deck" >&2; exit 2; }
 mkdir -p "$out"
+gds=$(realpath "$gds")
+out=$(realpath "$out")
 rm -f "$out/v1.lyrdb" "$out/v1_markers.txt"
 unescape='s/&amp;/\&/g; s/&lt;/</g; s/&gt;/>/g'
 {
