@@ -70,7 +70,7 @@ signoff-tcb_top: flow-tcb_top-finish
 test:
 	$(MAKE) --no-print-directory test-steps TILE_VIEW_STAGE=place
 
-test-steps: model-selftest function mutants coverage early-all check-floorplan-tcb_tile
+test-steps: model-selftest function mutants coverage early-all check-floorplan-tcb_tile check-v1-rules-cases
 
 ci: test
 

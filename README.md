@@ -132,12 +132,12 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | the test command of CI: model self-test, `signoff` lock, design, bench, mutants and coverage at both levels, `signoff --early` at both levels (the top on its synthesis against the tile's placed views), the tile's flow through placement and the floorplan check |
+| `make test` | the test command of CI: model self-test, `signoff` lock, design, bench, mutants and coverage at both levels, `signoff --early` at both levels (the top on its synthesis against the tile's placed views), the tile's flow through placement and the floorplan check, and the V1 rule check on its two cases |
 | `make vectors` | regenerates every file in `tests/cases/` from the model |
-| `make flow-tcb_tile-place`, `make flow-tcb_top-place` | flow of one level up to placement; `-synth`, `-floorplan`, `-cts`, `-route`, `-finish` for the other stages, and `-groute` for the top's global route with its clock rebalance and repair |
+| `make flow-tcb_tile-place`, `make flow-tcb_top-place` | flow of one level up to placement; `-synth`, `-floorplan`, `-cts`, `-route`, `-finish` for the other stages, and `-groute` for the top's global route with its clock rebalance and repair, `-eco` for its repair on the detailed routes and `-cuts` for its V1 cut pairs |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` at each level, the project's own checks (`make checks`) and the hand-off views with their read-back; it fails if any part fails |
 | `make views`, `make views-check` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty at SS and FF, netlists, SPEF, stand-alone SDC by mode), and their read-back with OpenSTA and KLayout |
-| `make checks` | the project's own checks: four-state, scan shift, cell shares, flat timing (functional and shift constraints, SS and FF), power ratios, utilization |
+| `make checks` | the project's own checks: four-state, scan shift, cell shares, flat timing (functional and shift constraints, SS and FF), power ratios, utilization, and the kit deck's V1 rules over the whole top GDS (`scripts/v1_rules.sh`; sign-off's drc draws windows of the die) |
 
 Build output goes to `build/`, which may be a link to a cache folder.
 
