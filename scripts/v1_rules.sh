@@ -20,6 +20,7 @@ unescape='s/&amp;/\&/g; s/&lt;/</g; s/&gt;/>/g'
   echo 'source($in_gds)'
   echo 'report("V1 rules of the ASAP7 deck", $report_file)'
   echo 'deep'
+  echo 'verbose(true)'
   echo "threads(${V1_THREADS:-4})"
   tr -d '\r' < "$deck" | grep -E '^(m1|v1|m2) = input\('
   tr -d '\r' < "$deck" | awk '/^###   V1$/{f=1; next} /^###   V2$/{f=0} f'
