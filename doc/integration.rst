@@ -225,13 +225,13 @@ The IR-drop limit of 3% per rail is shared between the two levels, because their
 add. The whole 3% lies between the bumps and the cells, so any drop in the package and
 the bumps is outside it.
 
-=====  =====  =================================================  ========
-Level  Share  Measured                                           Run
-=====  =====  =================================================  ========
-tile   1%     0.60% on each rail, fed at its M6 strap pins       runs/26
-top    2%     1.87% on ``VSS`` (13.1 mV), 1.64% on ``VDD`` (11.5 runs/26
+=====  =====  ===================================================  ========
+Level  Share  Measured                                             Run
+=====  =====  ===================================================  ========
+tile   1%     0.60% on each rail, fed at its M6 strap pins         runs/26
+top    2%     1.87% on ``VSS`` (13.1 mV), 1.64% on ``VDD`` (11.5   runs/26
               mV)
-=====  =====  =================================================  ========
+=====  =====  ===================================================  ========
 
 Routing layers
 --------------
@@ -317,8 +317,17 @@ of ea8efdd. What is open stands in ``signoff/pending`` with its figure:
        ``res_out[593]``, which stands under a pair of the top's M6 supply straps;
        the flow now cuts the M6 straps in windows along the tiles' east and west
        edges (runs/28_edge_windows.rst), and no layout built with them has been
-       judged yet
+       judged yet (runs/29, built with them, had reached its global route stage)
    * - Not run
      - the full sign-off in one run, the release run and the hand-off views
    * - DRC
-     - one marker (V1.S.2) in the 448 windows that sign-off drew of the top's 2,240
+     - one marker (V1.S.2) in the 448 windows that sign-off drew of the top's 2,240;
+       the flow now routes again every V1 pair under the rule's 23 nm
+       (``flow/tcb_top/eco_cuts.tcl``) and ``make checks`` runs the deck's V1 width
+       and spacing rules over the whole GDS (``scripts/v1_rules.sh``); neither has
+       run on a top layout yet
+   * - Clock balance
+     - the flow now brings the top's leaves to the late end of the window and pads
+       port leaves to 35 ps before the mean, for the port window at FF; runs/29,
+       built so, had reached its global route stage (port registers -17.9 to -4.1 ps
+       at SS and +5.7 to +31.1 ps at FF from the reference at the tree stage)

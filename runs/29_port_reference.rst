@@ -92,3 +92,31 @@ can take out the delay buffers that only port registers stand behind (now the
 first round's shared delay at the port branches) and pad early leaves, on both
 corners' routed arrivals. Across both corners the port registers here span 49 ps
 (SS first to FF last), within the 88.8 ps that two times 44.4 ps allow.
+
+Top global route stage
+----------------------
+
+Logs of ``5_1_grt`` and ``5_1_grt_repair`` (the stage began at 09:53):
+
+======================================  ======================  ======================
+Global route stage                      runs/26                 this run
+======================================  ======================  ======================
+wire on the global routes               1,684,719 um            1,727,661 um
+last tile column, top's late end        644.5 ps, --            659.9, 678.2 ps
+rebalance target                        594.5 ps                678.2 ps
+leaves after the rebalance              576.5 to 647.7 ps       635.8 to 705.7 ps
+                                                                (median 678.8)
+rebalance delay cells                   719                     1,408; none at the
+                                                                tile root
+port leaves, registers' mean            --                      647.7 to 661.8 ps,
+                                                                678.4 ps
+setup (flow's constraints, SS)          -149.3 ps after hold    -77.2 ps after setup
+                                        repair                  repair, hold -16.2 ps
+                                                                before hold repair
+======================================  ======================  ======================
+
+The tile column stays at 659.9 ps (the tile root took no delay), so the tile
+registers' insertion should stay near runs/26's plus 15 ps; the top's late end, the
+east column's gates, lies 18 ps after it. The hold repair was running when this
+record was last written (about 6,900 buffers at 11:52), and the detailed route,
+repair stage, cut stage, finish and sign-off had not run.

@@ -20,7 +20,8 @@ of the implementation runs.
 ## Status
 
 Figures below are of runs/26: both levels built from an empty build folder with the
-RTL of 06a251b and the flow of a004f8a (unchanged since), at eab8ed2. The run record
+RTL of 06a251b and the flow of a004f8a, at eab8ed2 (the flow has changed since: see the end of this
+section). The run record
 is runs/26_tile_trunk.rst. Its top clock tree has a trunk of its own for the tile
 pins, port registers in clusters of their own balanced to 10 ps before the
 registers' mean, leaf rounds repeated on fresh arrivals, region delay at the feeders'
@@ -28,9 +29,9 @@ far end and an SRAM lead of at most 90 ps, and its repair stage repairs slew and
 capacitance again after the timing repairs.
 
 The tile is signed off: `signoff run signoff/tcb_tile.toml` gives `SIGNOFF PASS
-tcb_tile: 28 passed` (setup +2.6 ps, hold +4.5 ps at 888.9 ps, 11.126 mW) on the tile
-rebuilt from an empty build folder at bf45a9a (runs/26_tile_trunk.rst), the same
-figures as runs/16, runs/18, runs/24 and runs/25 (27 checks then); `--release` gave `SIGNOFF PASS`
+tcb_tile: 27 passed` (setup +2.6 ps, hold +4.5 ps at 888.9 ps, 11.126 mW) on the tile
+rebuilt from an empty build folder at 1aa4d06 (runs/29_port_reference.rst), the same
+figures as runs/16, runs/18 and runs/24 to runs/26; `--release` gave `SIGNOFF PASS`
 on runs/18's build (runs/19).
 
 The top is not signed off. It is routed and repaired on its extracted routes (the
@@ -59,14 +60,8 @@ supply straps, which close the M6 way out that its neighbours take, and its M4 j
 lies 25 nm from the abstract's obstruction along the edge. Routing the tile-to-tile
 nets alone on the top's placement repeats the mark, and with the M6 straps cut in
 windows along the tiles' east and west edges it ends with none
-(runs/28_edge_windows.rst). The flow now cuts those windows after the top's power
-grid (`flow/tcb_top/pdn_edge_windows.tcl`); the layout and figures above are
-runs/26's, built without them, and the marker stays open in `signoff/pending` until
-a layout built with them is judged. The top built with them (runs/28, flow of a7d56ad)
-got as far as its first detailed route, which ends with no router mark (7 passes);
-its repair stage, finish and sign-off have not run, so it has no sign-off figure yet. `signoff`'s DRC ran on the layout (448 of
-the die's 2,240 windows, its own draw, 49 minutes at `-j 8`) and finds one marker,
-V1.S.2 at (79.16, 127.61), which stays open in `signoff/pending` too. The project's flat timing and power ratios on it:
+(runs/28_edge_windows.rst). `signoff`'s DRC ran on the layout (448 of the die's
+2,240 windows, its own draw, 49 minutes at `-j 8`) and finds one marker, V1.S.2 at (79.16, 127.61), which stays open in `signoff/pending` too. The project's flat timing and power ratios on it:
 
 - flat timing (`scripts/flat_timing.py`, both netlists with their SPEF): functional
   mode setup -28.6 ps at SS, hold +21.1 ps at SS and -0.7 ps at FF; tile registers
@@ -87,6 +82,25 @@ every port leaf came 25 to 30 ps later than the tree stage had estimated
 (runs/26_tile_trunk.rst, with two tree-stage trials). The record bus's slew misses
 follow its routes round the channel east of the tile array. `signoff/pending` lists
 every open item with its figure.
+
+The flow at HEAD differs from runs/26's by three repairs, none of them judged by
+sign-off yet: the top's M6 supply straps are cut in windows along the tiles' east and
+west edges (a7d56ad; with them the tile-to-tile nets routed alone end with no mark,
+runs/28_edge_windows.rst); the clock balance brings the top's leaves up to the late
+end of the window rather than 50 ps before it, so that the reference of the port
+budgets stands later against the port branches, and pads port leaves to 35 ps before
+the mean (1aa4d06); and a stage after the repair stage routes again every V1 cut
+pair closer than the deck's 23 nm corner to corner (V1.S.2), which the router's
+technology LEF does not know (1c07086). The top built with all three from an empty
+build folder (runs/29_port_reference.rst, RTL of 06a251b) reached its global route:
+tree-stage target 631.4 ps, port registers -17.9 to -4.1 ps (SS) and +5.7 to +31.1 ps
+(FF) from the reference on placement estimates (runs/26: -18.1 to +22.4 and +13.4 to
++31.8), 2,100 hold buffers at the tree stage; on the global routes the tile column at
+659.9 ps, the top's leaves at 635.8 to 705.7 ps after the rebalance (1,408 delay
+cells), the port leaves 16.6 to 30.7 ps before the registers' mean, setup -77.2 ps
+in the flow's view before hold repair (runs/26: -149.3 ps after it). Its hold repair,
+detailed route, repair stage, cut stage, finish and sign-off had not run when these
+figures were written, so the figures above stay runs/26's.
 
 The RTL is frozen at commit 87d69f6 (doc/plan.rst, "RTL freeze"), with later
 changes that sign-off reports or failing bench cases asked for: b44588e, c7ad324 and
